@@ -1,0 +1,28 @@
+// -----------------------------------------------------------------------------
+// rqp_ram_1r1w.v : 128x64 register file wrapper, one read one write
+// -----------------------------------------------------------------------------
+module rqp_ram_1r1w (
+    input  wire        clk,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask
+);
+
+    // Both ports run on the core clock
+    fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data),
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask)
+    );
+
+endmodule

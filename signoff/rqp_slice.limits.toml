@@ -1,0 +1,29 @@
+# rqp_slice: the specification's limits for the placement slice partition
+
+kind = "block"
+kit = "asap7"
+cells = 52000                      # ceiling: twice the planned 26,000 cells of one slice
+
+[timing]
+
+[[timing.clock]]
+name = "clk"                       # core clock, functional
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"                       # core clock during scan shift
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.5                  # the slice's share of the 3% per rail; the top holds 2.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
