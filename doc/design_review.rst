@@ -1,0 +1,92 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : review findings on the plan and their fixes
+.. -----------------------------------------------------------------------------
+
+=======================
+Khene-RQP Design Review
+=======================
+
+The plan of the block was reviewed against its requirements by working
+concrete cases through it, recomputing its budgets and reporting only the
+faults that a case could show. Rows R1 to R11 come from the first review and
+rows S1 to S5 from a later review of the same plan. A finding is high where
+the case loses or corrupts data, stops a queue or cannot be built, and medium
+where it misses a budget or a rate.
+
+1 Findings
+==========
+
+The table holds the state after the fixes, which the Block Specification and
+the Interface document carry. Rows R8, R10 and S4, and the flat timing of R9,
+are still to be covered by a layout run. The other rows are covered by bench
+runs, named by their ``+test`` option, and by the Murphi models
+``model/murphi/rqp_messages.m`` and ``model/murphi/rqp_pipeline.m``, which
+``make model`` runs. The review cases themselves are directed sub-cases of
+``+test=review``.
+
+====  ========  ==================================================  ============================================  ==================================
+ID    Severity  Failing case                                        Fix                                           Covered by
+====  ========  ==================================================  ============================================  ==================================
+R1    high      Back-to-back packets of one queue reuse a page row  An entry register per bank, also written by   ``+test=workload``,
+                registered before a refill posted page 2, so from   each refill of its queue.                     ``+test=review`` (R1),
+                packet 2,049 on all are dropped.                                                                  ``rqp_pipeline.m``
+R2    high      Two queues shared a 128x64 row. Queue 4's cursor    One queue per row in every slice macro.       ``+test=review`` (R2),
+                write met queue 5's read of the row, which read X,  Configuration runs as a pipeline slot in      ``rqp_pipeline.m``
+                and forwarding by queue missed it. Completion rows  order with packets.
+                and APB writes had the same flaw.
+R3    high      With ``hw_ready`` low for 10 cycles after a         The top counts the writes it holds for each   ``+test=review`` (R3),
+                batch's last write and ``cpl_ready`` high, the      slice and holds each completion until they    ``+test=stalls``,
+                completion left about 7 cycles ahead of its data.   have left ``hw_*``.                           ``rqp_messages.m``
+R4    high      At headroom 2 a 64-byte packet needs two lines and  The tail line takes a cycle of its own with   ``+test=workload`` (both ingress
+                the pipeline had no cycle for the second one, so a  an ``in_ready`` bubble. One beat per cycle    figures), ``+test=review`` (R4)
+                line was lost.                                      is specified only where lines do not exceed
+                                                                    beats.
+R5    high      With one 2 KB stride per page, the record retiring  A batch is also sent on a new-page record,    ``+test=review`` (R5),
+                page 0 waited in a batch that never filled. The     on a drop for lack of a page and on FLUSH.    ``rqp_messages.m``
+                host never posted page 2 and all later packets
+                were dropped.
+R6    high      After a core reset the page banks kept stale valid  Banks are swept after a core reset and the    ``+test=reset``, ``+test=review``
+                bits and post counts, and the top took beats while  ready outputs stay low until all sweeps end.  (R6)
+                the slices were still sweeping.                     Initialization clears the page row before
+                                                                    the cursor, only while disabled.
+R7    high      A slice stall held a packet at dispatch while a     The page mux takes the entry register in      ``+test=review`` (R7),
+                refill read changed the SRAM output, so the packet  every cycle but the one after a start beat's  ``+test=stalls``,
+                took another queue's page row.                      read.                                         ``rqp_pipeline.m``
+R8    high      Four rotated page SRAMs in one row needed 336 um    A taller spine with the SRAMs in its middle   ``flow/check_floorplan.tcl``,
+                of a 306 um spine, and the 60 um spine had too few  and a bisection budget, reworked under S4.    runs/ record of the top's global
+                tracks for the 1,550 wires crossing it.                                                           route
+R9    high      With a registered grant a slice hands over one      The grant stays registered. The merge stages  ``+test=stalls``, ``+test=review``
+                more write after ``hw_ready`` falls, and the merge  that take a hand-over get a one-entry skid    (R9), runs/ record of flat timing
+                had no room for it. Taking ``hw_ready`` straight    and stall from ``hw_ready`` inside the top.
+                to the slices costs about 650 ps against a 600 ps
+                share.
+R10   medium    At about 3.3 W/mm2 a split of 1% to a slice and 2%  Split 0.5% to a slice and 2.5% to the top,    ``flow/check_floorplan.tcl``,
+                to the top fails. One feed point gives about 5.5%   fed along the M9 straps at 45 um or less for  runs/ records of static IR drop at
+                and feeds along the straps about 2.7%.              each rail.                                    both levels
+R11   medium    With one bank per slice, packets to many queues of  Banks interleaved by queue[1:0] behind a      ``+test=workload`` (many-queue
+                a slice read the bank every cycle and each refill   page mux.                                     run)
+                stalls dispatch (970 per mille at 64 strides per
+                page, 500 at two).
+S1    high      A packet that opened a new page and then showed a   Claimed strides always leave a record with    ``+test=review`` (S1),
+                wrong length was dropped. The only new-page record  the error flag and any new-page mark. Bytes   ``rqp_messages.m``
+                was lost, the old page was never retired and the    beyond the length field are not written.
+                queue stopped. A short length could also write
+                past the page.
+S2    high      A write to one half of a completion row met a       Each write writes the whole row, taking the   ``+test=review`` (S2),
+                flush's read of the row, which read X. The other    other half from the same slot's read, and     ``rqp_pipeline.m``
+                record was too old to be forwarded and went out     forwarding carries whole rows.
+                corrupt. The queue-state row lost its context the
+                same way.
+S3    high      A write held behind a low ``hw_ready`` could reach  INIT and every other slice command complete   ``+test=review`` (S3),
+                a page after its queue was disabled and             only after all earlier writes of the slice    ``rqp_messages.m``
+                initialized and the page reused, because the        have left ``hw_*``.
+                commands completed ahead of the write.
+S4    high      The page SRAMs were rotated R90 and R270, which     Macros only R0, MX, MY or R180. The SRAMs     ``flow/check_floorplan.tcl``,
+                ASAP7 does not allow. Upright, each blocks M4 over  stand upright in one column, the spine is     runs/ record of the top's global
+                84 um of the 90 um spine, and M6 alone gives about  112 um high (1,698 tracks at 60%) and the     route
+                1,400 tracks for 1,550 wires.                       die 306 x 261 um.
+S5    high      A slice command stalled behind ``hw_ready``         A core-side flag for the outstanding command  ``+test=review`` (S5),
+                survives an APB reset, and its late response        survives ``presetn``, and its response is     ``+test=reset``
+                answers the next access, so later reads can run     discarded before a new command is sent.
+                one behind.
+====  ========  ==================================================  ============================================  ==================================
