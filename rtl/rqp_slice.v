@@ -2,7 +2,7 @@
 // rqp_slice.v : placement slice for 256 receive queues
 // -----------------------------------------------------------------------------
 module rqp_slice #(
-    parameter SKID_DEPTH = 3
+    parameter SKID_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -128,12 +128,21 @@ module rqp_slice #(
     wire         sweep_active;
     wire [6:0]   sweep_row;
 
+    // Reset register
+    // The port's reset fans out to several thousand flops, so it is registered
+    // once here to keep the spine's budget off that tree.
+    reg          reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Scan chains are stitched after placement
     assign scan_out = 2'b00;
 
     rqp_slice_ctrl u_ctrl (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .swept        (swept),
         .skid_stall   (skid_stall),
@@ -149,7 +158,7 @@ module rqp_slice #(
     rqp_slice_in u_in (
         .clk                   (clk),
         .pipe_clk              (pipe_clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (reset_n),
         .scan_en               (scan_en),
         .advance               (advance),
         .in_ready              (in_ready),
@@ -201,7 +210,7 @@ module rqp_slice #(
     rqp_alloc u_alloc (
         .clk                   (clk),
         .pipe_clk              (pipe_clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (reset_n),
         .scan_en               (scan_en),
         .advance               (advance),
         .sweep_active          (sweep_active),
@@ -249,7 +258,7 @@ module rqp_slice #(
 
     rqp_addr u_addr (
         .pipe_clk        (pipe_clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .tail_phase      (tail_phase),
         .p4_data         (p4_data),
         .p4_first        (p4_first),
@@ -295,7 +304,7 @@ module rqp_slice #(
         .DEPTH (SKID_DEPTH)
     ) u_skid (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .push             (line_valid),
         .pushable         (!freeze && p6_data),
@@ -315,7 +324,7 @@ module rqp_slice #(
     rqp_cpl u_cpl (
         .clk                  (clk),
         .pipe_clk             (pipe_clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .scan_en              (scan_en),
         .advance              (advance),
         .sweep_active         (sweep_active),
@@ -359,7 +368,7 @@ module rqp_slice #(
     rqp_cfg u_cfg (
         .clk               (clk),
         .pipe_clk          (pipe_clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .advance           (advance),
         .handed            (handed),
         .outstanding       (outstanding),

@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis, slice layout and landing checks
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SKID_DEPTH   ?= 4
+export PLATFORM_DIR
+
+SLICE_BUILD := build/rqp_slice
+SLICE_FLOW  := $(SLICE_BUILD)/flow
+TOP_BUILD   := build/rqp_top
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+SLICE_UNITS := rqp_slice rqp_slice_ctrl rqp_slice_in rqp_alloc rqp_addr rqp_realign \
+               rqp_wr_skid rqp_cpl rqp_cfg rqp_ram_1r1w rqp_clock_gate
+TOP_UNITS   := rqp_top rqp_ingress rqp_desc rqp_page_table rqp_dispatch rqp_merge \
+               rqp_merge_pair rqp_merge_lane rqp_merge_hold rqp_apb rqp_apb_sequencer \
+               rqp_cdc_bridge rqp_reset rqp_ram_sp rqp_sync rqp_clock_gate rqp_slice
+
+SLICE_RTL := $(SLICE_UNITS:%=rtl/%.v)
+TOP_RTL   := $(TOP_UNITS:%=rtl/%.v)
+SLICE_SDC := $(wildcard constraints/rqp_slice_*.sdc)
+TOP_SDC   := $(wildcard constraints/rqp_top_*.sdc)
+
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+SLICE_LIBS := $(foreach vt,RVT LVT, \
+                   $(foreach group,AO OA SIMPLE,$(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+                   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                 $(KIT_LIB)/fakeregfile_128x64.lib
+
+.PHONY: all synth-slice synth-top floorplan place picture check-floorplan \
+        ci-flow early-slice early-top ci clean-flow
+
+all: place
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+synth-slice: $(SLICE_BUILD)/synth/synth.v
+synth-top:   $(TOP_BUILD)/synth/synth.v
+
+# ------------------------------------------------------------------
+# Slice layout
+# ------------------------------------------------------------------
+floorplan: $(SLICE_FLOW)/floorplan.odb
+place:     $(SLICE_FLOW)/placed.odb
+
+# The router draws no pictures, so the open timer's viewer draws the placed DEF.
+picture: $(SLICE_FLOW)/placed.png
+
+$(SLICE_FLOW)/placed.png: $(SLICE_FLOW)/placed.odb flow/picture.tcl
+	PICTURE_DEF=$(SLICE_FLOW)/placed.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture.log 2>&1
+
+check-floorplan: check-floorplan-slice check-floorplan-bad
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+ci-flow: place check-floorplan eqcheck-slice
+
+early-slice: $(SLICE_FLOW)/placed.odb
+	signoff run signoff/rqp_slice.toml --early $(SLICE_FLOW)/placed.def --out build/flow/so_early_slice
+
+early-top: $(TOP_BUILD)/synth/synth.v
+	signoff run signoff/rqp_top.toml --early $(TOP_BUILD)/synth/synth.v --out build/flow/so_early_top
+
+ci: ci-flow early-slice early-top
+	signoff run signoff/rqp_slice.toml --only lock,design,bench
+	signoff run signoff/rqp_top.toml --only lock,design,bench
+
+clean-flow:
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD)/synth
+
+include tools/tools.mk
+-include tools/top.mk
+-include model/murphi/model.mk

@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : slice flow settings by stage
+# -----------------------------------------------------------------------------
+
+set design    rqp_slice
+set platform  $::env(PLATFORM_DIR)
+set build     $::env(FLOW_BUILD)
+
+# ------------------------------------------------------------------
+# Libraries (slow corner)
+# ------------------------------------------------------------------
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
+
+set liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+set sdc_func  constraints/rqp_slice_func.sdc
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+set utilization    0.53
+set aspect_ratio   2.0
+set core_margin    1.08
+set site           asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+
+# Register files: pin edges of a pair face a shared channel
+set macro_master   fakeregfile_128x64
+set macro_halo     2.0
+set pin_channel    18.0
+set back_gap       2.0
+set macro_orients  {R0 MX MY R180}
+
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+set pin_layers     {M3 M5}
+set corner_keepout 2.0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# M1 holds the cells' pins and rails, so routing starts on M2.
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set top_signal     M6
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+set supply_pin_layer M7
+set strap_pitch      5.4
+set macro_grid_halo  0.5
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+set place_density  0.62
