@@ -1,0 +1,98 @@
+# -----------------------------------------------------------------------------
+# tools.mk : synthesis, layout and equivalence rules
+# -----------------------------------------------------------------------------
+
+THREADS ?= 8
+GATESYN := gatesyn
+LAYPNR  := laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+$(SLICE_BUILD)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=rqp_slice \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES="$(SLICE_RTL)" \
+	SYNTH_SDC=constraints/rqp_slice_func.sdc \
+	SYNTH_MACROS=fakeregfile_128x64 \
+	SYNTH_PARAMETERS="SKID_DEPTH=$(SKID_DEPTH)" \
+	SYNTH_BLACKBOXES= \
+	$(GATESYN) --run-record $(@D)/record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(@D)/synth.log
+
+$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=rqp_top \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_SDC=constraints/rqp_top_func.sdc \
+	SYNTH_MACROS=fakeram_256x128 \
+	SYNTH_PARAMETERS= \
+	SYNTH_BLACKBOXES=rqp_slice \
+	$(GATESYN) --run-record $(@D)/record.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(@D)/synth.log
+
+# ------------------------------------------------------------------
+# Slice layout stages
+# ------------------------------------------------------------------
+SLICE_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(SLICE_FLOW) \
+                    FLOW_NETLIST=$(SLICE_BUILD)/synth/synth.v
+
+$(SLICE_FLOW)/floorplan.odb: $(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/slice/settings.tcl
+	mkdir -p $(@D)
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/floorplan.log flow/slice/floorplan.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/floorplan.log
+	grep -E '^outline' $(@D)/floorplan.log
+
+$(SLICE_FLOW)/pdn.odb: $(SLICE_FLOW)/floorplan.odb flow/slice/pdn.tcl
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/pdn.log flow/slice/pdn.tcl > /dev/null
+	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
+
+$(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb flow/slice/scan_swap.tcl
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/scan.log flow/slice/scan_swap.tcl > /dev/null
+
+# Unmatched names in the constraints are warnings to the timer: stop on them.
+$(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb flow/slice/place.tcl $(SLICE_SDC)
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/place.log flow/slice/place.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area|scan chain)|GRT-9038|GRT-9011' $(@D)/place.log
+
+check-floorplan-slice: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl
+	$(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
+	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan.log flow/check_floorplan.tcl
+
+# The bad case must fail the check; a pass here is the failure.
+check-floorplan-bad: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl tests/cases/floorplan_rotated_macro.tcl
+	if $(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
+	    CHECK_EDIT=tests/cases/floorplan_rotated_macro.tcl \
+	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan_bad.log flow/check_floorplan.tcl; then \
+	    echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	    echo "floorplan check failed the bad floorplan, as it must"; \
+	fi
+
+# ------------------------------------------------------------------
+# Equivalence of the placed slice
+# ------------------------------------------------------------------
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real build folder with its inputs one level down. Scan outputs are taken
+# off both sides and scan_en is held low.
+EQ_DIR := $(abspath $(shell realpath -m $(SLICE_BUILD)))/eqcheck
+
+eqcheck-slice: $(SLICE_FLOW)/placed.odb tools/eqcheck_job.yaml
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top rqp_slice $(SLICE_LIBS:%=--lib %) \
+	    -G SKID_DEPTH=$(SKID_DEPTH) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/reference.v $(SLICE_RTL) > $(EQ_DIR)/reference.log 2>&1
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; \
+	    s/\boutput \[1:0\] scan_out;/wire [1:0] scan_out;/' \
+	    $(SLICE_FLOW)/placed.v > $(EQ_DIR)/in/placed.v
+	cp -r $(SLICE_BUILD)/synth/stages $(EQ_DIR)/in/stages
+	libs=$$(printf "'%s', " $(SLICE_LIBS)); \
+	    sed -e "s|@LIBS@|$${libs%, }|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
