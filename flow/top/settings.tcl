@@ -1,0 +1,89 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : top flow settings by stage
+# -----------------------------------------------------------------------------
+
+set design    rqp_top
+set platform  $::env(PLATFORM_DIR)
+set build     $::env(FLOW_BUILD)
+
+# ------------------------------------------------------------------
+# Libraries (slow corner)
+# ------------------------------------------------------------------
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $::env(SLICE_LEF)]
+
+set liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_LIB)
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+set sdc_func $::env(FLOW_SDC)
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+set site           asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+
+# Slices: west and east copies a channel apart, the spine between the rows
+set slice_master   rqp_slice
+set slice_channel  8.0
+set spine_height   112.0
+set slice_keepout  1.08
+
+# Slice pins lie on M3 and M5 tracks in the slice's own frame, so every copy
+# stands on a multiple of both pitches and of the site width.
+set slice_grid     0.432
+
+# Page SRAMs: one upright column of two pairs, pin edges of a pair facing.
+# Their pins are on M4, so they stand on the M4 pitch.
+set sram_master    fakeram_256x128
+set sram_channel   10.0
+set sram_gap       10.0
+set sram_halo      1.0
+set sram_grid_y    0.048
+set sram_orients   {R0 MY}
+
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+set pin_layers     {M4 M6}
+set corner_keepout 2.0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# M1 holds the cells' pins and rails, so routing starts on M2. M8 and M9
+# carry only the supply.
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+set strap_pitch    10.8
+set bump_pitch     40.5
+set bump_size      16.0
+
+# Drop estimate: supply at the slow corner, budgeted power of each block
+set supply_voltage 0.63
+set slice_power    0.040
+set sram_power     0.005
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+set place_density  0.60
