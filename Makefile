@@ -9,6 +9,7 @@ export PLATFORM_DIR
 
 SLICE_BUILD := build/rqp_slice
 SLICE_FLOW  := $(SLICE_BUILD)/flow
+SLICE_VIEWS := $(SLICE_BUILD)/views
 TOP_BUILD   := build/rqp_top
 
 # ------------------------------------------------------------------
@@ -32,8 +33,8 @@ SLICE_LIBS := $(foreach vt,RVT LVT, \
                    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                  $(KIT_LIB)/fakeregfile_128x64.lib
 
-.PHONY: all synth-slice synth-top floorplan place picture check-floorplan \
-        ci-flow early-slice early-top ci clean-flow
+.PHONY: all synth-slice synth-top floorplan place cts route final gds views-slice \
+        picture check-floorplan ci-flow early-slice early-top ci clean-flow
 
 all: place
 
@@ -48,13 +49,30 @@ synth-top:   $(TOP_BUILD)/synth/synth.v
 # ------------------------------------------------------------------
 floorplan: $(SLICE_FLOW)/floorplan.odb
 place:     $(SLICE_FLOW)/placed.odb
+cts:       $(SLICE_FLOW)/cts.odb
+route:     $(SLICE_FLOW)/final.def
+final:     $(SLICE_FLOW)/final_setup_slow.rpt
+gds:       $(SLICE_FLOW)/final.gds
 
-# The router draws no pictures, so the open timer's viewer draws the placed DEF.
-picture: $(SLICE_FLOW)/placed.png
+views-slice: $(SLICE_FLOW)/final.gds \
+             $(addprefix $(SLICE_VIEWS)/rqp_slice,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+# The router draws no pictures, so the open timer's viewer draws the DEFs.
+picture: $(SLICE_FLOW)/placed.png $(SLICE_FLOW)/routed.png
 
 $(SLICE_FLOW)/placed.png: $(SLICE_FLOW)/placed.odb flow/picture.tcl
 	PICTURE_DEF=$(SLICE_FLOW)/placed.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture.log 2>&1
+
+$(SLICE_FLOW)/routed.png: $(SLICE_FLOW)/final.def flow/picture.tcl
+	PICTURE_DEF=$(SLICE_FLOW)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture_routed.log 2>&1
+
+# KLayout merges the routed DEF with the cells' layouts.
+$(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def flow/slice/gds.py
+	$(PYTHON_EXE) flow/slice/gds.py $(SLICE_FLOW)/final.def $@ > $(SLICE_FLOW)/gds.log 2>&1 \
+	    || (cat $(SLICE_FLOW)/gds.log; exit 1)
+	tail -3 $(SLICE_FLOW)/gds.log
 
 check-floorplan: check-floorplan-slice check-floorplan-bad
 

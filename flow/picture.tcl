@@ -13,7 +13,7 @@ foreach lef [glob $platform/lef/fake*.lef] {
 read_def $::env(PICTURE_DEF)
 
 # Supply straps would hide the placement
-save_image -width 1600 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_FILE)

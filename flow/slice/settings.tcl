@@ -24,6 +24,31 @@ foreach vt {RVT LVT} {
 }
 lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# ------------------------------------------------------------------
+# Libraries (fast corner)
+# ------------------------------------------------------------------
+# The register file has a typical view only, which serves both corners.
+set fast_liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+        lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+    }
+    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
+
+set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files]
+
+proc read_corners {args} {
+    define_corners {*}$args
+    foreach corner $args {
+        foreach lib [dict get $::corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 
 set sdc_func  constraints/rqp_slice_func.sdc
@@ -73,3 +98,27 @@ set macro_grid_halo  0.5
 # Placement
 # ------------------------------------------------------------------
 set place_density  0.62
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_max_skew     25
+set scan_leaf_band     10.0
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+# Hold is kept 10 ps over the limit inside the slice, because flat timing
+# across both levels reads hold a few picoseconds worse than the slice alone.
+set setup_margin   0
+set hold_margin    10
+
+# ------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------
+set route_adjustment 0.25
+set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rules_file       $platform/rcx_patterns.rules
