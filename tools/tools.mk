@@ -61,6 +61,35 @@ $(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb flow/slice/place.tcl $(SLICE_SD
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|scan chain)|GRT-9038|GRT-9011' $(@D)/place.log
 
+$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb flow/slice/cts.tcl flow/slice/settings.tcl $(SLICE_SDC)
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/cts.log flow/slice/cts.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
+	grep -E '^(worst slack|tns|Design area)|CTS-0901|RSZ-0032' $(@D)/cts.log
+
+# The global route stops on overflow by itself; edges over the held-back
+# share of a layer are only told (GRT-9010).
+$(SLICE_FLOW)/final.odb $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v &: $(SLICE_FLOW)/cts.odb flow/slice/route.tcl
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/route.log flow/slice/route.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
+	grep -E 'GRT-9010|GRT-9011|RCX-091[01]|DPL-0001|DRT-9903|DRT-9905' $(@D)/route.log
+
+$(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb flow/slice/final.tcl $(SLICE_SDC)
+	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/final.log flow/slice/final.tcl > /dev/null
+	grep -E '^(mean clock|worst slack|tns|Design area|Setup is met)' $(@D)/final.log
+
+# ------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------
+SLICE_VIEW_ENV := $(SLICE_LAYOUT_ENV) VIEW_DIR=$(SLICE_VIEWS)
+
+$(SLICE_VIEWS)/rqp_slice_%.lib $(SLICE_VIEWS)/rqp_slice_%.spef: $(SLICE_FLOW)/final.odb flow/slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(LAYPNR) -log $(@D)/views_$*.log flow/slice/views.tcl > /dev/null
+
+$(SLICE_VIEWS)/rqp_slice.lef $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice.sdc &: $(SLICE_FLOW)/final.odb flow/slice/abstract.tcl $(SLICE_SDC)
+	mkdir -p $(@D)
+	$(SLICE_VIEW_ENV) $(LAYPNR) -log $(@D)/abstract.log flow/slice/abstract.tcl > /dev/null
+
 check-floorplan-slice: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl
 	$(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
 	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan.log flow/check_floorplan.tcl
