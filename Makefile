@@ -95,5 +95,6 @@ clean-flow:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)/synth
 
 include tools/tools.mk
+-include tools/checks.mk
 -include tools/top.mk
 -include model/murphi/model.mk
