@@ -1,0 +1,231 @@
+# -----------------------------------------------------------------------------
+# checks.mk : own checks beside the sign-off command
+# -----------------------------------------------------------------------------
+
+CHECK_DIR     := build/checks
+CHECK_THREADS := 4
+CHECK_SIM     := timeout 900 poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+CHECK_TIMER   := timeout 1800 laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+              SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+
+# Latest netlist of each level
+latest = $(firstword $(wildcard $(1)/final.v) $(1)/placed.v)
+
+CHECK_SLICE_NETLIST ?= $(call latest,$(SLICE_FLOW))
+CHECK_TOP_NETLIST   ?= $(call latest,$(TOP_BUILD)/flow)
+SIGNOFF_OUT         ?= build/signoff
+
+.PHONY: own-checks check-xprop check-scan-slice check-cells check-slvt check-ir-sum \
+        check-flat-timing check-clock check-clock-slice check-clock-top \
+        check-bad check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt \
+        check-bad-ir-sum check-bad-flat-timing check-bad-clock
+
+# A bad input must fail its check, and with the failure it was made for.
+# Arguments: log file, text the failure prints, command.
+define expect_failure
+	mkdir -p $(dir $(1))
+	@if { $(3); } > $(1) 2>&1; then \
+	    echo "FAIL the check passed its bad input (see $(1))"; exit 1; \
+	elif grep -q -- '$(2)' $(1); then \
+	    grep -m 3 -- '$(2)' $(1); echo "bad input failed, as it must"; \
+	else \
+	    tail -5 $(1); echo "FAIL the bad input failed, but not with '$(2)'"; exit 1; \
+	fi
+endef
+
+# ------------------------------------------------------------------
+# Cell models for the simulator
+# ------------------------------------------------------------------
+# The kit ships models of its RVT cells only. The LVT and SLVT cells behave
+# alike, so copies with their names are made here, outside the repository.
+CHECK_MODELS := $(CHECK_DIR)/models
+
+$(CHECK_MODELS)/cells.f: $(KIT_GROUPS:%=$(KIT_MODELS)/asap7sc7p5t_%.v) tools/checks.mk
+	mkdir -p $(@D)
+	for group in $(KIT_GROUPS); do \
+	    for flavour in L SL; do \
+	        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $(KIT_MODELS)/asap7sc7p5t_$$group.v \
+	            > $(@D)/$${flavour}_$$group.v; \
+	    done; \
+	done
+	( for file in $(KIT_GROUPS:%=$(KIT_MODELS)/asap7sc7p5t_%.v) $(KIT_MODELS)/empty.v \
+	      $(foreach flavour,L SL,$(KIT_GROUPS:%=$(@D)/$(flavour)_%.v)); do \
+	      echo "-v $$file"; done ) > $@
+
+# The kit's files are read as libraries, so the project's own clock gate model
+# takes the place of the kit's.
+SIM_MODELS = tb/cells/icg_model.v tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v \
+             -f $(CHECK_MODELS)/cells.f
+
+# ------------------------------------------------------------------
+# Four-state reset run
+# ------------------------------------------------------------------
+XPROP_RTL := $(sort $(SLICE_RTL) $(TOP_RTL))
+
+check-xprop:
+	mkdir -p $(CHECK_DIR)/xprop
+	$(CHECK_SIM) --top xcheck_tb tb/xcheck_tb.sv $(XPROP_RTL) tb/macros/*.v tb/cells/icg_model.v \
+	    > $(CHECK_DIR)/xprop/sim.log 2>&1; echo "simulator exit $$?"
+	tclsh checks/xprop.tcl $(CHECK_DIR)/xprop/sim.log
+
+check-bad-xprop:
+	rm -rf $(CHECK_DIR)/xprop_bad && mkdir -p $(CHECK_DIR)/xprop_bad
+	cp -r rtl $(CHECK_DIR)/xprop_bad/
+	patch -s -p1 -d $(CHECK_DIR)/xprop_bad < tests/cases/xprop_slverr_unreset.patch
+	$(CHECK_SIM) --top xcheck_tb tb/xcheck_tb.sv $(XPROP_RTL:%=$(CHECK_DIR)/xprop_bad/%) \
+	    tb/macros/*.v tb/cells/icg_model.v > $(CHECK_DIR)/xprop_bad/sim.log 2>&1 || true
+	$(call expect_failure,$(CHECK_DIR)/xprop_bad/check.log,samples held an unknown control output,\
+	    tclsh checks/xprop.tcl $(CHECK_DIR)/xprop_bad/sim.log)
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+# Arguments: netlist, scratch folder. The chains are found in the netlist,
+# the simulator shifts a pattern through them, and the trace is compared.
+scan_shift = rm -rf $(2) && mkdir -p $(2) \
+    && tclsh checks/scan_shift.tcl chains $(1) rqp_slice $(2) \
+    && { $(CHECK_SIM) -nospecify --top scan_tb tb/scan_tb.sv $(1) $(SIM_MODELS) -f $(2)/shift.args \
+         > $(2)/sim.log 2>&1; echo "simulator exit $$?"; } \
+    && tclsh checks/scan_shift.tcl compare $(2)/chains.txt $(2)/sim.log
+
+check-scan-slice: $(CHECK_MODELS)/cells.f
+	$(call scan_shift,$(CHECK_SLICE_NETLIST),$(CHECK_DIR)/scan_slice)
+
+check-bad-scan-slice: $(CHECK_MODELS)/cells.f
+	$(call expect_failure,$(CHECK_DIR)/scan_bad.log,scan_out is not scan_in delayed,\
+	    $(call scan_shift,tests/cases/scan_gate_closed.v,$(CHECK_DIR)/scan_bad))
+
+# ------------------------------------------------------------------
+# Cell counts and threshold voltage
+# ------------------------------------------------------------------
+CELL_NETLISTS = rqp_slice $(SLICE_BUILD)/synth/synth.v rqp_slice $(CHECK_SLICE_NETLIST) \
+                rqp_top $(TOP_BUILD)/synth/synth.v rqp_top $(CHECK_TOP_NETLIST)
+
+check-cells:
+	tclsh checks/cells.tcl $(CELL_NETLISTS)
+
+check-slvt:
+	tclsh checks/slvt.tcl $(CELL_NETLISTS)
+
+check-bad-cells:
+	$(call expect_failure,$(CHECK_DIR)/cells_bad.log,over 2 times the plan,\
+	    tclsh checks/cells.tcl rqp_slice tests/cases/cells_over_ceiling.v)
+
+check-bad-slvt:
+	$(call expect_failure,$(CHECK_DIR)/slvt_bad.log,SLVT is 30.0%,\
+	    tclsh checks/slvt.tcl rqp_slice tests/cases/slvt_over_share.v)
+
+# ------------------------------------------------------------------
+# IR drop of both levels
+# ------------------------------------------------------------------
+check-ir-sum:
+	tclsh checks/ir_sum.tcl $(SIGNOFF_OUT)/rqp_slice/report.json $(SIGNOFF_OUT)/rqp_top/report.json
+
+check-bad-ir-sum:
+	$(call expect_failure,$(CHECK_DIR)/ir_sum_bad.log,VDD drops 3.090%,\
+	    tclsh checks/ir_sum.tcl tests/cases/ir_sum_over/rqp_slice.report.json \
+	        tests/cases/ir_sum_over/rqp_top.report.json)
+
+# ------------------------------------------------------------------
+# Flat timing of the top with four slices
+# ------------------------------------------------------------------
+# Each level's final netlist and parasitics as the sign-off run extracted
+# them, one corner and mode a session.
+FLAT_ENV = FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/rqp_top/layout/final.v \
+           FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/rqp_slice/layout/final.v
+
+check-flat-timing:
+	mkdir -p $(CHECK_DIR)/flat
+	status=0; \
+	for run in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
+	    IFS=: read mode corner process <<< "$$run"; \
+	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/rqp_top_$$mode.sdc \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/rqp_top/parasitics/$$process.spef \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/rqp_slice/parasitics/$$process.spef \
+	        $(CHECK_TIMER) -log $(CHECK_DIR)/flat/$${mode}_$$corner.log checks/flat_timing.tcl \
+	        > $(CHECK_DIR)/flat/$${mode}_$$corner.out 2>&1 || status=1; \
+	    grep -E '^(FAIL|FLAT|part|top |u_slice|parasitics)' $(CHECK_DIR)/flat/$${mode}_$$corner.out \
+	        || tail -5 $(CHECK_DIR)/flat/$${mode}_$$corner.out; \
+	done; \
+	exit $$status
+
+check-bad-flat-timing:
+	$(call expect_failure,$(CHECK_DIR)/flat_bad.log,setup slack,\
+	    $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_tight_margin.sdc \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/rqp_top/parasitics/SS.spef \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/rqp_slice/parasitics/SS.spef \
+	        $(CHECK_TIMER) checks/flat_timing.tcl)
+
+# ------------------------------------------------------------------
+# Utilization, skew and insertion delay
+# ------------------------------------------------------------------
+CLOCK_SLICE_ENV = FLOW_BUILD=$(CHECK_DIR)/clock CLOCK_LEVEL=rqp_slice \
+                  CLOCK_DEF=$(SLICE_FLOW)/final.def
+CLOCK_TOP_ENV   = FLOW_BUILD=$(CHECK_DIR)/clock CLOCK_LEVEL=rqp_top \
+                  CLOCK_DEF=$(TOP_BUILD)/flow/final.def \
+                  FLOW_SDC=constraints/rqp_top_func.sdc SLICE_LEF=$(SLICE_VIEWS)/rqp_slice.lef
+
+check-clock: check-clock-slice check-clock-top
+
+check-clock-slice:
+	mkdir -p $(CHECK_DIR)/clock
+	status=0; \
+	for corner in slow fast; do \
+	    $(CLOCK_SLICE_ENV) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SLICE_VIEWS)/rqp_slice_$$corner.spef \
+	    CLOCK_RESULT=$(CHECK_DIR)/clock/rqp_slice_$$corner.txt \
+	        $(CHECK_TIMER) checks/clock.tcl > $(CHECK_DIR)/clock/rqp_slice_$$corner.out 2>&1 || status=1; \
+	    grep -E '^(FAIL|CLOCK|utilization|level|rqp_)' $(CHECK_DIR)/clock/rqp_slice_$$corner.out \
+	        || tail -5 $(CHECK_DIR)/clock/rqp_slice_$$corner.out; \
+	done; \
+	exit $$status
+
+check-clock-top: check-clock-slice
+	status=0; \
+	for run in slow:SS fast:FF; do \
+	    IFS=: read corner process <<< "$$run"; \
+	    $(CLOCK_TOP_ENV) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_OUT)/rqp_top/parasitics/$$process.spef \
+	    SLICE_LIB=$(SLICE_VIEWS)/rqp_slice_$$corner.lib CLOCK_SLICE_LIB=$(SLICE_VIEWS)/rqp_slice_$$corner.lib \
+	    CLOCK_SLICE_RESULT=$(CHECK_DIR)/clock/rqp_slice_$$corner.txt \
+	        $(CHECK_TIMER) checks/clock.tcl > $(CHECK_DIR)/clock/rqp_top_$$corner.out 2>&1 || status=1; \
+	    grep -E '^(FAIL|CLOCK|utilization|level|rqp_|u_slice)' $(CHECK_DIR)/clock/rqp_top_$$corner.out \
+	        || tail -5 $(CHECK_DIR)/clock/rqp_top_$$corner.out; \
+	done; \
+	exit $$status
+
+check-bad-clock:
+	mkdir -p $(CHECK_DIR)/clock
+	$(call expect_failure,$(CHECK_DIR)/clock_bad.log,rqp_slice skew,\
+	    $(CLOCK_SLICE_ENV) CLOCK_CORNER=slow CLOCK_SPEF=$(SLICE_VIEWS)/rqp_slice_slow.spef \
+	    CLOCK_EDIT=tests/cases/clock_slow_leaf.tcl $(CHECK_TIMER) checks/clock.tcl)
+
+check-bad: check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt check-bad-ir-sum \
+           check-bad-flat-timing check-bad-clock
+
+# ------------------------------------------------------------------
+# All that the stage reached allows
+# ------------------------------------------------------------------
+# Each check whose inputs the flow has not made yet is named and left out;
+# make signoff, which builds every level first, runs them all.
+OWN_CHECKS := check-xprop check-bad-xprop check-cells check-bad-cells check-slvt check-bad-slvt \
+              check-bad-ir-sum
+OWN_LEFT   :=
+
+reached = $(if $(wildcard $(2)),$(eval OWN_CHECKS += $(1)),\
+              $(eval OWN_LEFT += $(foreach check,$(1),$(check):$(2))))
+$(call reached,check-scan-slice check-bad-scan-slice,$(CHECK_SLICE_NETLIST))
+$(call reached,check-clock-slice check-bad-clock,$(SLICE_FLOW)/final.def)
+$(call reached,check-clock-top,$(TOP_BUILD)/flow/final.def)
+$(call reached,check-ir-sum,$(SIGNOFF_OUT)/rqp_top/report.json)
+$(call reached,check-flat-timing check-bad-flat-timing,$(SIGNOFF_OUT)/rqp_top/layout/final.v)
+
+own-checks:
+	@for left in $(OWN_LEFT); do echo "left out: $${left%%:*}, which needs $${left#*:}"; done
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; echo "=== $$check FAILED"; }; \
+	done; \
+	exit $$status
