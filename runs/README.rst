@@ -1,0 +1,33 @@
+.. -----------------------------------------------------------------------------
+.. README.rst : run table of both levels
+.. -----------------------------------------------------------------------------
+
+==========
+Run record
+==========
+
+Each run that decided something has a record beside this table, with its
+paths, diagnosis, fix and the figures before and after. Slack is at the slow
+corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold,
+with 5% OCV and the specification's uncertainty. Figures before the clock
+tree use ideal clocks. Every figure that rests on the register files' or the
+page SRAMs' typical-only timing view is an estimate.
+
+The table below lists the runs in order.
+
+==================  ======================================  =========  ========  ========  ========  =====  ====================
+Run                 Stage reached                           WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area
+==================  ======================================  =========  ========  ========  ========  =====  ====================
+synth-1             synthesis of both levels                 est. -5   n/a       n/a       n/a       n/a    slice 21,044 cells, top 27,100 cells
+slice-place-1       slice placed (SKID_DEPTH 3)              +14.5     0         -6.7      0         n/a    5,200 um2 synth., 52.8%
+slice-route-1       slice routed, GDS and views              +24.6     0         +11.8     0         0      6,703 um2 cells, 57%
+top-place-0         top placed on a stand-in slice abstract  +4.4      0         -19.2     0         n/a    6,329 um2 spine cells
+==================  ======================================  =========  ========  ========  ========  =====  ====================
+
+The records are:
+
+* ``synth-1.rst``: first synthesis of both levels and the choice of
+  ``SKID_DEPTH``.
+* ``slice-place-1.rst``: the slice's first placement.
+* ``slice-route-1.rst``: the slice from placement to GDS and views.
+* ``top-place-0.rst``: the top's first placement on a stand-in abstract.
