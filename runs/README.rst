@@ -15,14 +15,14 @@ page SRAMs' typical-only timing view is an estimate.
 
 The table below lists the runs in order.
 
-==================  ======================================  =========  ========  ========  ========  =====  ====================
-Run                 Stage reached                           WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area
-==================  ======================================  =========  ========  ========  ========  =====  ====================
-synth-1             synthesis of both levels                 est. -5   n/a       n/a       n/a       n/a    slice 21,044 cells, top 27,100 cells
-slice-place-1       slice placed (SKID_DEPTH 3)              +14.5     0         -6.7      0         n/a    5,200 um2 synth., 52.8%
-slice-route-1       slice routed, GDS and views              +24.6     0         +11.8     0         0      6,703 um2 cells, 57%
-top-place-0         top placed on a stand-in slice abstract  +4.4      0         -19.2     0         n/a    6,329 um2 spine cells
-==================  ======================================  =========  ========  ========  ========  =====  ====================
+=============  =======================================  ========  ========  =====  ========  ===  ====================================
+Run            Stage reached                            WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area
+=============  =======================================  ========  ========  =====  ========  ===  ====================================
+synth-1        synthesis of both levels                 est. -5   n/a       n/a    n/a       n/a  slice 21,044 cells, top 27,100 cells
+slice-place-1  slice placed (SKID_DEPTH 3)              +14.5     0         -6.7   0         n/a  5,200 um2 synth., 52.8%
+slice-route-1  slice routed, GDS and views              +24.6     0         +11.8  0         0    6,703 um2 cells, 57%
+top-place-0    top placed on a stand-in slice abstract  +4.4      0         -19.2  0         n/a  6,329 um2 spine cells
+=============  =======================================  ========  ========  =====  ========  ===  ====================================
 
 The records are:
 

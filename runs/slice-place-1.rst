@@ -15,15 +15,15 @@ timing-driven at 1.0 GHz (``make place``).
 
 The figures before and after timing repair are given below.
 
-============================  ===========  =========
-Figure                        repair_design  repair_timing
-============================  ===========  =========
-Worst setup slack             -161.7 ps    +14.5 ps
-Total negative slack          n/a          0
-Hold (ideal clocks)           n/a          -6.7 ps
-Global-route overflow         n/a          0
-Utilization                   52.8%        54.4%
-============================  ===========  =========
+=====================  =============  =============
+Figure                 repair_design  repair_timing
+=====================  =============  =============
+Worst setup slack      -161.7 ps      +14.5 ps
+Total negative slack   n/a            0
+Hold (ideal clocks)    n/a            -6.7 ps
+Global-route overflow  n/a            0
+Utilization            52.8%          54.4%
+=====================  =============  =============
 
 The worst path before repair ran from the ``rst_n`` port into the 32-bit
 counters of ``u_cfg``. The port was the synchronous reset of about 3,000 flops

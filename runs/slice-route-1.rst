@@ -53,14 +53,14 @@ of the hold buffers sit mostly behind the input ports, whose minimum delay is
 
 The extracted clock figures of the routed slice are given below.
 
-=======================================  ==========  ==========
-Figure                                   SS          FF
-=======================================  ==========  ==========
-Mean register latency                    213.3 ps    122.0 ps
-Register latency, least to most          203 to 222  113 to 127
-Spread of register arrivals              18.6 ps     14.5 ps
-Register files off the registers' mean   0 to +6     0 to +6
-=======================================  ==========  ==========
+======================================  ==========  ==========
+Figure                                  SS          FF
+======================================  ==========  ==========
+Mean register latency                   213.3 ps    122.0 ps
+Register latency, least to most         203 to 222  113 to 127
+Spread of register arrivals             18.6 ps     14.5 ps
+Register files off the registers' mean  0 to +6     0 to +6
+======================================  ==========  ==========
 
 3. Routing and fill
 ===================
@@ -72,18 +72,18 @@ sixth pass, and the router's own check, the wiring check and the placement
 check are clean after fill. The two stitching orders are compared below,
 each from the same placement.
 
-==============================  ====================  ====================
-Figure                          Chains by location    Chains by clock leaf
-==============================  ====================  ====================
-Hold buffers after the tree     4,056                 2,152
-Setup slack after the tree      +17.6 ps              +21.3 ps
-Setup slack, routed, SS         +18.6 ps              +24.6 ps
-Hold slack, routed, FF          +10.5 ps              +11.8 ps
-Cell area, routed               6,911 um2 (59%)       6,703 um2 (57%)
-Edges over the reduced capacity 13                    31
-Detailed wire length            236,057 um            247,322 um
-Router markers                  0                     0
-==============================  ====================  ====================
+===========================  ==================  ====================
+Figure                       Chains by location  Chains by clock leaf
+===========================  ==================  ====================
+Hold buffers after the tree  4,056               2,152
+Setup slack after the tree   +17.6 ps            +21.3 ps
+Setup slack, routed, SS      +18.6 ps            +24.6 ps
+Hold slack, routed, FF       +10.5 ps            +11.8 ps
+Cell area, routed            6,911 um2 (59%)     6,703 um2 (57%)
+Edges over reduced capacity  13                  31
+Detailed wire length         236,057 um          247,322 um
+Router markers               0                   0
+===========================  ==================  ====================
 
 The leaf order costs 4.8% more wire, which the routing absorbed, and saves
 3% of the cell area. The slice is kept with the leaf order.

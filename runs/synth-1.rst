@@ -13,14 +13,14 @@ synthesis and then once for each legal write-skid depth.
 
 The cell counts are given below.
 
-============================  ========  =========  ======================  ======
-Netlist                       Cells     Registers  Area (um2, with macros)  Plan
-============================  ========  =========  ======================  ======
-rqp_slice, SKID_DEPTH 2       20,463    n/a        n/a                      26,000
-rqp_slice, SKID_DEPTH 3       21,044    7,792      5,184                    26,000
-rqp_slice, SKID_DEPTH 4       21,893    n/a        n/a                      26,000
-rqp_top, slice as black box   27,100    9,065      9,764                    15,000
-============================  ========  =========  ======================  ======
+===========================  ======  =========  =======================  ======
+Netlist                      Cells   Registers  Area (um2, with macros)  Plan
+===========================  ======  =========  =======================  ======
+rqp_slice, SKID_DEPTH 2      20,463  n/a        n/a                      26,000
+rqp_slice, SKID_DEPTH 3      21,044  7,792      5,184                    26,000
+rqp_slice, SKID_DEPTH 4      21,893  n/a        n/a                      26,000
+rqp_top, slice as black box  27,100  9,065      9,764                    15,000
+===========================  ======  =========  =======================  ======
 
 The synthesis estimate of the layout missed the clock by 5 ps on the slice
 (``hw_valid`` output) and met it with no margin at the top.

@@ -16,14 +16,13 @@ drawn from the placed slice database.
 
 The figures of the runs are given below.
 
-=====  ==================  ===============  ===========  ========  =============
-Run    Slice abstract      WNS / TNS (ps)   Hold (ps)    Overflow  Placed cells
-=====  ==================  ===============  ===========  ========  =============
-A      stand-in, no        -156.5 / -17464  n/a          0         32,294
-       timing repair
-E      stand-in            -26.5 / -176.7   -19.0        0         32,608
-F      from placed slice   +4.4 / 0         -19.2        0         50,143
-=====  ==================  ===============  ===========  ========  =============
+===  ===================  ===============  =========  ========  ============
+Run  Slice abstract       WNS / TNS (ps)   Hold (ps)  Overflow  Placed cells
+===  ===================  ===============  =========  ========  ============
+A    stand-in, no repair  -156.5 / -17464  n/a        0         32,294
+E    stand-in             -26.5 / -176.7   -19.0      0         32,608
+F    from placed slice    +4.4 / 0         -19.2      0         50,143
+===  ===================  ===============  =========  ========  ============
 
 In run A the worst path ran from a slice's ``in_ready`` through the dispatch
 and refill arbitration into the 128-bit entry-register enable, eight levels
