@@ -96,5 +96,6 @@ clean-flow:
 
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/bench.mk
 -include tools/top.mk
 -include model/murphi/model.mk
