@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# picture.tcl : layout picture of the placed top
+# picture.tcl : layout picture of the top from its DEF
 # -----------------------------------------------------------------------------
 
 source flow/top/settings.tcl
@@ -8,10 +8,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build/placed.def
+read_def $::env(PICTURE_DEF)
 
-# Supply straps would hide the placement
-save_image -width 1600 \
+# Supply straps would hide the placement and the signal wires
+save_image -width 2400 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_FILE)

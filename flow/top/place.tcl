@@ -7,19 +7,131 @@ source flow/top/settings.tcl
 foreach lib $liberty_files {
     read_liberty $lib
 }
-read_db $build/pdn.odb
+read_db $build/scan.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 
-set_dont_use $dont_use_cells
+# The timer counts the reset pins' first synchronizer stages as unconstrained,
+# since their paths start at a port without a clock. A set_max_delay bounds
+# them, so an endpoint counts here only if no check at all reaches it.
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+foreach line [split $unconstrained "\n"] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> pin]} {
+        continue
+    }
+    with_output_to_variable path {report_checks -to [get_pins $pin] -format end}
+    if {![regexp {\((MET|VIOLATED)\)} $path]} {
+        error "the constraints leave $pin unconstrained"
+    }
+    puts "bounded only by a maximum delay: $pin"
+}
+
+# Repair may size and buffer, but never brings back a flop without a scan twin.
+set_dont_use [concat $dont_use_cells SDFL*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Slice chains
+# ------------------------------------------------------------------
+# The netlist already joins each slice's two chains to its pair of top scan
+# ports. Only the wiring is checked here, before placement buffers any net.
+foreach k {0 1 2 3} {
+    set slice [$block findInst u_slice$k]
+    foreach bit {0 1} {
+        set port [expr {2 * $k + $bit}]
+        foreach side {scan_in scan_out} {
+            set net   [[$slice findITerm "$side\[$bit\]"] getNet]
+            set ports [lmap term [$net getBTerms] {$term getName}]
+            if {"$side\[$port\]" ni $ports} {
+                error "u_slice$k $side\[$bit\] is not joined to $side\[$port\]"
+            }
+        }
+    }
+    puts "slice chain: scan_in\[[expr {2 * $k + 1}]:[expr {2 * $k}]\] through u_slice$k to scan_out\[[expr {2 * $k + 1}]:[expr {2 * $k}]\]"
+}
 
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
-# The slices are timed by their abstract, so the spine's paths into and out
-# of them weigh in the placement.
+# The slices are timed by their own Liberty views, so the spine's paths into
+# and out of them weigh in the placement.
 global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------
+# Top chains
+# ------------------------------------------------------------------
+# Three chains on clk and one on pclk, each in a serpentine over bands of four
+# rows across the spine. A chain must not end on the first stage of a
+# synchronizer, whose output may be metastable, so such a flop trades places
+# with the one before it.
+set chain_band [expr {int(4 * $row_height * $dbu)}]
+set chain_ports [dict create clk {8 9 10} pclk {11}]
+
+dict for {clock ports} $chain_ports {
+    set flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![string match {SDFH*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $chain_band}]
+        lappend flops [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+
+    set count  [llength $ports]
+    set length [expr {([llength $flops] + $count - 1) / $count}]
+    set first  0
+    foreach port $ports {
+        set chain [lrange $flops $first [expr {$first + $length - 1}]]
+        incr first $length
+
+        if {[string match {*_sync.stage1*} [[lindex $chain end] getName]]} {
+            set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        }
+
+        set scan_in [$block findBTerm "scan_in\[$port\]"]
+        set source  [$scan_in getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_in\[$port\]"]
+            $scan_in connect $source
+        }
+        foreach flop $chain {
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $source
+            set source [[$flop findITerm QN] getNet]
+        }
+
+        # The RTL ties the port low; its tie cell goes with the old net.
+        set scan_out [$block findBTerm "scan_out\[$port\]"]
+        set tied [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $source
+        if {$tied ne "NULL"} {
+            foreach iterm [$tied getITerms] {
+                if {[string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            if {![llength [$tied getITerms]]} {
+                odb::dbNet_destroy $tied
+            }
+        }
+        puts "scan chain $port on $clock: [llength $chain] flops, ends on [[lindex $chain end] getName]"
+    }
+}
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Every switching port gets a buffer of its own next to the pin, so no port
+# meets logic directly.
+buffer_ports
 
 # ------------------------------------------------------------------
 # Design and timing repair
@@ -47,9 +159,30 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 5 > $build/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -violators
 
+# Buffer tree of scan_en, counted level by level from the port
+set level 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set next {}
+    set pins 0
+    set widest 0
+    foreach net $nets {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        incr pins [llength $loads]
+        set widest [expr {max($widest, [llength $loads])}]
+        foreach iterm $loads {
+            if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    puts [format "scan_en tree level %d: %d nets, %d loads, at most %d on a net, %d buffers below" \
+        $level [llength $nets] $pins $widest [llength $next]]
+    set nets $next
+    incr level
+}
+
 # Cells and their share of the spine beside the SRAMs, taps left out
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set free  [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cells 0
@@ -77,7 +210,7 @@ puts [format "placed: %d cells, %.1f um2, %.1f%% of the spine beside the SRAMs" 
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The slice abstract carries no power and the SRAM model hardly any, so each
+# The slice timing views carry no power and the SRAM model hardly any, so each
 # draws its budgeted figure. The grid is fed at the bumps along every M9
 # strap.
 foreach inst [$block getInsts] {

@@ -22,7 +22,32 @@ foreach vt {RVT LVT} {
     lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_LIB)
+lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_SLOW_LIB)
+
+# ------------------------------------------------------------------
+# Libraries (fast corner)
+# ------------------------------------------------------------------
+# The page SRAM has a typical view only, which serves both corners.
+set fast_liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+        lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+    }
+    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_FAST_LIB)
+
+set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files]
+
+proc read_corners {args} {
+    define_corners {*}$args
+    foreach corner $args {
+        foreach lib [dict get $::corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 
@@ -87,3 +112,25 @@ set sram_power     0.005
 # Placement
 # ------------------------------------------------------------------
 set place_density  0.60
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_max_skew     25
+set scan_leaf_band     10.0
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+set setup_margin   0
+set hold_margin    5
+
+# ------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------
+set route_adjustment 0.25
+set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rules_file       $platform/rcx_patterns.rules

@@ -1,0 +1,138 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : top clock trees, macro clocks and post-tree repair
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+
+read_corners slow fast
+read_db $build/placed.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+
+# The platform's clock estimate is 51 ohm/um; the tree runs on M5 at 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_dont_use [concat $dont_use_cells SDFL*]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+# clk enters at the middle of the west edge. The tree builder buffers the
+# wire from the pin to the centre of its sinks, which lie evenly around the
+# die centre, and branches there to the slices' clock pins and the spine's
+# register groups. The slices' clock pins carry the slice's own insertion
+# delay in their timing views, so the top's registers are balanced against
+# the slices' registers. The page SRAMs' clock pins have no insertion delay
+# and are taken as ordinary sinks. pclk gets its own small tree at the west
+# end.
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -no_inverters
+
+# The root of clk is the first cell from the pin that drives more than one
+# clock cell.
+set net [[$block findBTerm clk] getNet]
+set trunk 0
+while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        break
+    }
+    set driver [[lindex $loads 0] getInst]
+    set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    incr trunk
+}
+set root [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+lassign [$root getLocation] x y
+set die [$block getDieArea]
+puts [format "clock root %s at %.1f %.1f um after %d trunk buffers, die centre %.1f %.1f um, %d branches" \
+    [$root getName] [microns $x] [microns $y] $trunk \
+    [microns [expr {([$die xMin] + [$die xMax]) / 2}]] [microns [expr {([$die yMin] + [$die yMax]) / 2}]] \
+    [expr {[llength [$net getITerms]] - 1}]]
+
+# ------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------
+# A page SRAM must be clocked with the registers, and each slice's clock pin
+# ahead of them by the slice's own insertion delay. Both are reported here
+# against the mean arrival at the top's registers.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner $pin}
+    regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    expr {($early + $late) / 2.0}
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    puts [format "mean register arrival %s %.1f ps" $corner $mean]
+    foreach pin [get_pins {u_slice*/clk}] {
+        puts [format "clock pin %-14s %s %6.1f ps, %+6.1f ps from the registers' mean" \
+            [get_full_name $pin] $corner [rise_arrival $pin $corner] [expr {[rise_arrival $pin $corner] - $mean}]]
+    }
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "is_clock == 1"] {
+        set offset [expr {[rise_arrival $pin $corner] - $mean}]
+        puts [format "clock pin %-40s %s %+6.1f ps from the registers' mean" [get_full_name $pin] $corner $offset]
+        if {abs($offset) > $clock_max_skew} {
+            error "[get_full_name $pin] is clocked $offset ps off the registers at $corner"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again once the tree exists.
+read_sdc $sdc_func
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+repair_design
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $build/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -violators
+
+write_db  $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,110 @@
+# -----------------------------------------------------------------------------
+# gds.py : merge the routed top DEF with cell and slice layouts
+# -----------------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+def_file, gds_file = sys.argv[1:3]
+platform = os.environ["PLATFORM_DIR"]
+slice_lef = os.environ["SLICE_LEF"]
+slice_gds = os.environ["SLICE_GDS"]
+top_name = "rqp_top"
+slice_name = "rqp_slice"
+
+tech_lef = f"{platform}/lef/asap7_tech_1x_201209.lef"
+cell_lefs = [
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    f"{platform}/lef/fakeram_256x128.lef",
+    slice_lef,
+]
+cell_gds = [
+    f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds",
+    f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds",
+]
+
+# The kit ships no layout for its SRAMs, so they stay empty cells at their
+# LEF outline, in the top and inside the slice.
+black_boxes = re.compile(r"fake(ram|regfile)_.*")
+
+# ------------------------------------------------------------------
+# Read the DEF
+# ------------------------------------------------------------------
+# The LEFs are given with full paths, because the technology file names
+# them relative to the DEF's folder.
+technology = db.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [tech_lef] + cell_lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+
+# ------------------------------------------------------------------
+# Cell layouts
+# ------------------------------------------------------------------
+# The abstracts from the LEFs are cleared, vias and the top cell kept, and
+# the library's layouts read in their place.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+for path in cell_gds:
+    layout.read(path)
+
+# ------------------------------------------------------------------
+# Slice layout
+# ------------------------------------------------------------------
+# The routed slice comes from its own stream. Its cells are copied under the
+# slice cell, so its vias never merge with the top's vias of the same name.
+slice_layout = db.Layout()
+slice_layout.read(slice_gds)
+layout.cell(slice_name).copy_tree(slice_layout.cell(slice_name))
+
+merged = db.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top_name).copy_tree(top)
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+errors = 0
+for cell in merged.each_cell():
+    if cell.name == top_name:
+        continue
+    if cell.is_empty():
+        if black_boxes.match(cell.name):
+            print(f"black box: {cell.name}")
+        else:
+            print(f"error: {cell.name} has no layout")
+            errors += 1
+    if cell.parent_cells() == 0:
+        print(f"error: {cell.name} is placed nowhere")
+        errors += 1
+
+slices = [cell for cell in merged.each_cell() if cell.name == slice_name]
+if not slices or slices[0].is_empty():
+    print("error: the slice cell has no layout")
+    errors += 1
+else:
+    box = slices[0].dbbox()
+    print(f"slice cell: {box.width():.3f} x {box.height():.3f} um, {slices[0].child_instances()} instances")
+
+vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
+print(f"cells: {merged.cells()}, via cells: {vias}")
+if vias == 0:
+    print("error: no via cells, the DEF's vias were lost")
+    errors += 1
+
+merged.write(gds_file)
+print(f"wrote {gds_file}")
+sys.exit(1 if errors else 0)

@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# route.tcl : top global and detailed routing, fill and checks
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+
+read_corners slow fast
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_dont_use [concat $dont_use_cells SDFL*]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+# A quarter of every layer is held back for pin access and vias in detailed
+# routing. The route stops on any overflow left after its own iterations.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -verbose -congestion_report_file $build/route_congestion.rpt
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+detailed_route -output_drc $build/route_drc.rpt
+
+# ------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------
+set_extraction_rules_file $rules_file
+repair_routed_timing \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $rules_file] \
+    -route_args   [list -output_drc $build/route_drc.rpt]
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+filler_placement $filler_cells
+global_connect
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+check_placement -verbose
+puts "wiring faults: [check_wiring]"
+drt::check_drc -output_file $build/final_drc.rpt
+
+# ------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------
+# The DEF is written before any extraction, which drops the router's patches.
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog -remove_cells $filler_cells $build/final.v
+
+# ------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $rules_file
+write_spef $build/final.spef
+
+foreach corner {slow fast} {
+    puts "corner $corner"
+    puts [format "mean register arrival %s %.1f ps" $corner [mean_clock_arrival clk $corner]]
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5
+    report_checks -path_delay max -scenes $corner -group_path_count 5 \
+        -fields {slew capacitance fanout} > $build/final_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 \
+        -fields {slew capacitance fanout} > $build/final_hold_$corner.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
