@@ -1,42 +1,90 @@
 # -----------------------------------------------------------------------------
-# top.mk : top layout rules, floorplan to placement
+# top.mk : top layout rules, floorplan to GDS and flat timing
 # -----------------------------------------------------------------------------
 
-TOP_FLOW     := $(TOP_BUILD)/flow
-TOP_NETLIST  ?= $(TOP_BUILD)/synth/synth.v
-TOP_FUNC_SDC ?= constraints/rqp_top_func.sdc
-SLICE_LEF    ?= $(SLICE_BUILD)/abstract/rqp_slice.lef
-SLICE_LIB    ?= $(SLICE_BUILD)/abstract/rqp_slice_slow.lib
+TOP_THREADS    ?= 6
+TOP_LAYPNR     := laypnr -threads $(TOP_THREADS) -no_splash -exit
+TOP_FLOW       := $(TOP_BUILD)/flow
+TOP_NETLIST    ?= $(TOP_BUILD)/synth/synth.v
+TOP_FUNC_SDC   ?= constraints/rqp_top_func.sdc
+SLICE_LEF      ?= $(SLICE_VIEWS)/rqp_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/rqp_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/rqp_slice_fast.lib
+SLICE_GDS      ?= $(SLICE_FLOW)/final.gds
 
 TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
                   FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) \
-                  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+                  SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) \
+                  SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
-.PHONY: floorplan-top place-top
+# The slice's own rules make its views.
+TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+.PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top
 
 floorplan-top: $(TOP_FLOW)/floorplan.odb
-place-top:     $(TOP_FLOW)/placed.odb $(TOP_FLOW)/placed.png
+place-top:     $(TOP_FLOW)/placed.odb
+cts-top:       $(TOP_FLOW)/cts.odb
+route-top:     $(TOP_FLOW)/final.def
+gds-top:       $(TOP_FLOW)/final.gds
+flat-top:      $(TOP_FLOW)/flat_slow.rpt $(TOP_FLOW)/flat_fast.rpt
+picture-top:   $(TOP_FLOW)/placed.png $(TOP_FLOW)/final.png
 
 # ------------------------------------------------------------------
 # Top layout stages
 # ------------------------------------------------------------------
-$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB) \
-                           flow/top/floorplan.tcl flow/top/settings.tcl
+$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl
 	mkdir -p $(@D)
-	$(TOP_LAYOUT_ENV) $(LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl > /dev/null
-	grep -E '^(outline|pins at)' $(@D)/floorplan.log
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl > /dev/null
+	grep -E '^(outline|pins at|u_slice)' $(@D)/floorplan.log
 
 $(TOP_FLOW)/pdn.odb: $(TOP_FLOW)/floorplan.odb flow/top/pdn.tcl
-	$(TOP_LAYOUT_ENV) $(LAYPNR) -log $(@D)/pdn.log flow/top/pdn.tcl > /dev/null
-	! grep -E '^\[(ERROR|WARNING) PSM' $(@D)/pdn.log
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/pdn.log flow/top/pdn.tcl > /dev/null
+	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
+
+$(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb flow/top/scan_swap.tcl
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/scan.log flow/top/scan_swap.tcl > /dev/null
+	grep -E '^scan swap' $(@D)/scan.log
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
-$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/pdn.odb flow/top/place.tcl $(TOP_SDC)
-	$(TOP_LAYOUT_ENV) $(LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
+$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb flow/top/place.tcl $(TOP_SDC)
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
-	grep -E '^(worst slack|tns|Design area|placed:|Percentage drop)|GRT-0096|^Total ' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area|placed:|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-# The router draws no pictures, so the open tool's viewer draws the placed DEF.
-$(TOP_FLOW)/placed.png: $(TOP_FLOW)/placed.odb flow/top/picture.tcl
-	$(TOP_LAYOUT_ENV) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP_FLOW)/picture.log 2>&1
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl $(TOP_SDC)
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
+	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|mean)|RSZ-0032' $(@D)/cts.log
+
+$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb flow/top/route.tcl
+	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
+	grep -E '^(worst slack|tns|wiring faults|Design area)|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
+
+# KLayout merges the routed DEF with the cells' and the slice's layouts.
+$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) flow/top/gds.py
+	SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) \
+	    $(PYTHON_EXE) flow/top/gds.py $(TOP_FLOW)/final.def $@ > $(TOP_FLOW)/gds.log 2>&1 \
+	    || (cat $(TOP_FLOW)/gds.log; exit 1)
+	tail -4 $(TOP_FLOW)/gds.log
+
+# ------------------------------------------------------------------
+# Flat timing, one corner a session
+# ------------------------------------------------------------------
+$(TOP_FLOW)/flat_%.rpt: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice_%.spef flow/top/flat.tcl
+	$(TOP_LAYOUT_ENV) FLAT_CORNER=$* SLICE_NETLIST=$(SLICE_VIEWS)/rqp_slice.v \
+	    SLICE_SPEF=$(SLICE_VIEWS)/rqp_slice_$*.spef \
+	    $(TOP_LAYPNR) -log $(TOP_FLOW)/flat_$*.log flow/top/flat.tcl > /dev/null
+	grep -E '^(flat|mean|worst|tns)' $(TOP_FLOW)/flat_$*.log
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+# The router draws no pictures, so the open tool's viewer draws the DEFs. At
+# 800 pixels across the die a cell row is under a pixel and the viewer leaves
+# the cells out, so the picture is drawn three times as wide and scaled down.
+$(TOP_FLOW)/%.png: $(TOP_FLOW)/%.def flow/top/picture.tcl
+	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$(TOP_FLOW)/$*_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(TOP_THREADS) -no_splash -exit flow/top/picture.tcl > $(TOP_FLOW)/picture_$*.log 2>&1
+	convert $(TOP_FLOW)/$*_full.png -resize 800x $@
