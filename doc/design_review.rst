@@ -17,8 +17,10 @@ where it misses a budget or a rate.
 ==========
 
 The table holds the state after the fixes, which the Block Specification and
-the Interface document carry. Rows R8, R10 and S4, and the flat timing of R9,
-are still to be covered by a layout run. The other rows are covered by bench
+the Interface document carry. Rows R8 and S4 are covered by the global routes
+of the placed top. Row R10 and the flat timing of R9 still wait for a layout
+run, because neither a static IR-drop run nor flat timing of the two levels
+exists yet. The other rows are covered by bench
 runs, named by their ``+test`` option, and by the Murphi models
 ``model/murphi/rqp_messages.m`` and ``model/murphi/rqp_pipeline.m``, which
 ``make model`` runs. The review cases themselves are directed sub-cases of
@@ -53,16 +55,16 @@ R7    high      A slice stall held a packet at dispatch while a     The page mux
                 refill read changed the SRAM output, so the packet  every cycle but the one after a start beat's  ``+test=stalls``,
                 took another queue's page row.                      read.                                         ``rqp_pipeline.m``
 R8    high      Four rotated page SRAMs in one row needed 336 um    A taller spine with the SRAMs in its middle   ``flow/check_floorplan.tcl``,
-                of a 306 um spine, and the 60 um spine had too few  and a bisection budget, reworked under S4.    runs/ record of the top's global
-                tracks for the 1,550 wires crossing it.                                                           route
+                of a 306 um spine, and the 60 um spine had too few  and a bisection budget, reworked under S4.    runs/top-place-1.rst,
+                tracks for the 1,550 wires crossing it.                                                           runs/top-route-1.rst
 R9    high      With a registered grant a slice hands over one      The grant stays registered. The merge stages  ``+test=stalls``, ``+test=review``
-                more write after ``hw_ready`` falls, and the merge  that take a hand-over get a one-entry skid    (R9), runs/ record of flat timing
+                more write after ``hw_ready`` falls, and the merge  that take a hand-over get a one-entry skid    (R9), flat timing (not run)
                 had no room for it. Taking ``hw_ready`` straight    and stall from ``hw_ready`` inside the top.
                 to the slices costs about 650 ps against a 600 ps
                 share.
 R10   medium    At about 3.3 W/mm2 a split of 1% to a slice and 2%  Split 0.5% to a slice and 2.5% to the top,    ``flow/check_floorplan.tcl``,
-                to the top fails. One feed point gives about 5.5%   fed along the M9 straps at 45 um or less for  runs/ records of static IR drop at
-                and feeds along the straps about 2.7%.              each rail.                                    both levels
+                to the top fails. One feed point gives about 5.5%   fed along the M9 straps at 45 um or less for  estimate in runs/top-place-1.rst,
+                and feeds along the straps about 2.7%.              each rail.                                    static IR-drop runs (not run)
 R11   medium    With one bank per slice, packets to many queues of  Banks interleaved by queue[1:0] behind a      ``+test=workload`` (many-queue
                 a slice read the bank every cycle and each refill   page mux.                                     run)
                 stalls dispatch (970 per mille at 64 strides per
@@ -82,9 +84,9 @@ S3    high      A write held behind a low ``hw_ready`` could reach  INIT and eve
                 initialized and the page reused, because the        have left ``hw_*``.
                 commands completed ahead of the write.
 S4    high      The page SRAMs were rotated R90 and R270, which     Macros only R0, MX, MY or R180. The SRAMs     ``flow/check_floorplan.tcl``,
-                ASAP7 does not allow. Upright, each blocks M4 over  stand upright in one column, the spine is     runs/ record of the top's global
-                84 um of the 90 um spine, and M6 alone gives about  112 um high (1,698 tracks at 60%) and the     route
-                1,400 tracks for 1,550 wires.                       die 306 x 261 um.
+                ASAP7 does not allow. Upright, each blocks M4 over  stand upright in one column, the spine is     runs/top-place-1.rst,
+                84 um of the 90 um spine, and M6 alone gives about  112 um high (1,698 tracks at 60%) and the     runs/top-route-1.rst
+                1,400 tracks for 1,550 wires.                       die 320.22 x 268.11 um as built.
 S5    high      A slice command stalled behind ``hw_ready``         A core-side flag for the outstanding command  ``+test=review`` (S5),
                 survives an APB reset, and its late response        survives ``presetn``, and its response is     ``+test=reset``
                 answers the next access, so later reads can run     discarded before a new command is sent.

@@ -24,7 +24,9 @@ ports on the rising edge of ``pclk``. All top outputs come from flip-flops,
 and all top inputs reach a flip-flop through little logic. Byte i of a
 512-bit bus is bits [8i+7:8i], and bit i of a byte enable covers byte i. Bit
 fields are written [msb:lsb], and bits not listed are 0 on output and ignored
-on input.
+on input. Addresses, data, byte enables and records carry meaning only while
+their valid is 1, and they are not reset. Bytes of ``hw_data`` outside
+``hw_be`` have no defined value.
 
 2 Top ports
 ===========
@@ -48,7 +50,7 @@ Port            Dir  Width  Description
 ``in_ready``    out  1      ingress ready
 ``desc_valid``  in   1      descriptor valid
 ``desc_data``   in   128    descriptor (section 5.1)
-``desc_ready``  out  1      descriptor FIFO not full and core ready
+``desc_ready``  out  1      descriptor FIFO not full, core ready, no INIT clear waiting
 ``apb_sel``     in   1      APB select
 ``apb_enable``  in   1      APB access phase
 ``apb_write``   in   1      1 for a write
@@ -85,9 +87,9 @@ Port            Dir  Width  Description
 ``scan_out``    out  2      scan chains
 ``in_valid``    in   1      one beat, or an abort, from the spine
 ``in_data``     in   512    beat data
-``in_side``     in   64     sideband with the queue on all beats and the abort bit
+``in_side``     in   64     sideband with queue and length on all beats, abort bit
 ``in_page``     in   128    page row of the packet's queue, valid on start beats
-``in_ready``    out  1      slice ready, 0 in reset and sweep
+``in_ready``    out  1      slice ready, 0 in reset and sweep, first 1 ends the sweep
 ``cfg_valid``   in   1      configuration slot
 ``cfg_cmd``     in   3      command (section 7)
 ``cfg_queue``   in   8      queue[7:0], or the counter index in [2:0]
@@ -101,7 +103,7 @@ Port            Dir  Width  Description
 ``hw_be``       out  64     byte enables
 ``hw_ready``    in   1      registered grant from the top
 ``cpl_valid``   out  1      completion valid
-``cpl_queue``   out  10     queue of the records
+``cpl_queue``   out  10     queue of the records, [9:8] from the last start beat
 ``cpl_count``   out  3      records, 1 to 4
 ``cpl_data``    out  128    records
 ``cpl_ready``   in   1      registered ready from the top
@@ -112,14 +114,20 @@ The slice boundary follows the rules below.
 * ``in_ready``, ``hw_*``, ``cpl_*`` and ``cfg_r*`` leave the slice from
   registers, and ``hw_ready`` and ``cpl_ready`` come from top registers.
 * The top sends a beat or a configuration slot only in a cycle in which the
-  slice's ``in_ready`` is 1, and never both in one cycle.
+  slice's ``in_ready`` is 1, and never both in one cycle. The slice takes
+  every beat or slot offered while ``in_ready`` is 1 in that cycle.
 * The top sends a configuration slot only between packets, and at most one
   command is outstanding in the block.
+* A beat without start, or an abort, while no packet is open in the slice is
+  ignored.
 * Each ``cfg_valid`` gets one ``cfg_rvalid``, with no ready. It comes only
   after all host writes that entered the slice before the slot have been
   handed to the top.
 * ``cpl_valid`` rises only after all host writes of the packets in the
-  completion has been handed to the top.
+  completion have been handed to the top. The slice holds up to four
+  completions besides the one at ``cpl_*``, and freezes when they are full.
+* The slice's reset clears ``in_ready``, ``hw_valid``, ``cpl_valid``,
+  ``cpl_count``, ``cfg_rvalid`` and ``cfg_rerr``.
 
 The top counts, for each slice, the writes it has taken from that slice and
 not yet sent at ``hw_*``. It tags each completion and configuration response
@@ -137,7 +145,7 @@ end beat carries 64 - empty bytes.
 Bits     Field   Meaning
 =======  ======  =================================================================
 [9:0]    queue   packet queue, start beat only (the spine repeats it on all beats)
-[25:10]  length  packet length in bytes, start beat only
+[25:10]  length  packet length in bytes, start beat only (the spine repeats it on all beats)
 [26]     start   first beat of a packet
 [27]     end     last beat of a packet
 [33:28]  empty   unused bytes at the top of the end beat, end beat only
@@ -150,8 +158,9 @@ The ingress handles malformed beats as below.
 * A beat without start while no packet is open is dropped and counted in
   INGRESS_DROPS.
 * A start beat while a packet is open closes the open packet first. The
-  ingress sends an abort (bit 34 set, no data) to that packet's slice and then
-  the new start beat, which costs one ``in_ready`` bubble.
+  ingress sends an abort to that packet's slice and then the new start beat,
+  which costs one ``in_ready`` bubble. The abort has bit 34 set, the open
+  packet's queue and length, start, end and empty 0, and no data bytes.
 
 5 Data structures
 =================
@@ -237,14 +246,15 @@ Bits     Field         Meaning
 
 The APB port is APB3. An access has a setup phase (``apb_sel`` = 1,
 ``apb_enable`` = 0) and an access phase (both 1) held until ``apb_ready`` = 1.
-The registers are 32 bits wide and listed below.
+The access is decoded while ``apb_sel`` is 1, in either phase. The registers
+are 32 bits wide and listed below.
 
 =====================  ====================  ======  ===============================================
 Address                Name                  Access  Content
 =====================  ====================  ======  ===============================================
 0x0000                 ID                    RO      0x5251_5001
 0x0004                 STATUS                RO      [0] core ready, out of reset with sweeps ended
-0x0008                 INGRESS_DROPS         RO      beats dropped as malformed at the ingress
+0x0008                 INGRESS_DROPS         RO      beats dropped as malformed, counted a cycle later
 0x0100 + 0x20s + 4c    SLICE_COUNTER[s][c]   RO      counter c (0 to 4) of slice s (0 to 3)
 0x1000 + 4q            CONTEXT[q]            RW      context of queue q (0 to 1023)
 0x2000 + 4q            CURSOR[q]             RO      cursor of queue q
@@ -280,13 +290,18 @@ cases below.
   to 1024, or reserved bits set.
 * A COMMAND write with a value other than 1 or 2.
 * INIT of an enabled queue.
-* Any access to core state while the core is in reset or sweeping.
+* Any access to core state while the core is in reset or sweeping, including
+  one started in the first ``pclk`` cycle after ``rst_n`` rises.
+
+ID, STATUS and every refusal above except that of INIT answer in the first
+cycle of the access phase.
 
 INIT runs in three steps. The top reads the queue's context through the slice
 and refuses an enabled queue. It then writes the page row to zero through the
 refill path, in order with refills, which also clears a matching entry
-register. Last, the slice's INIT clears the cursor and both completion rows of
-the queue. FLUSH sends the open batch of the queue if it holds records.
+register. Last, the slice's INIT clears the cursor and both completion rows
+of the queue and discards records waiting in the open batch. FLUSH sends the open
+batch of the queue if it holds records.
 
 7 Slice configuration commands
 ==============================
@@ -319,9 +334,9 @@ The block keeps the order below. Any order not listed is free.
   start beats and APB accesses entered the ingress.
 * Host writes of one slice leave ``hw_*`` in order. Writes of different slices
   may interleave, and the merge serves the slices round robin.
-* A completion leaves ``cpl_*`` only after all host writes of its packets have
-  left ``hw_*``. Completions of one slice leave in order, and completions of
-  different slices in any order.
+* A completion is first presented at ``cpl_*`` in a cycle after the one in
+  which the last write of its packets was accepted at ``hw_*``. Completions of
+  one slice leave in order, and completions of different slices in any order.
 * An APB access to a slice completes only after all host writes that entered
   that slice before its configuration slot have left ``hw_*``.
 * Descriptors are applied in the order they are accepted, and queue
@@ -338,16 +353,25 @@ Requests                            Outcome
 ==================================  ==========================================================================
 Refill and start beat, one queue    The start beat sees the page row wholly before or wholly after the refill.
                                     With the descriptor FIFO empty, a descriptor accepted in cycle t is seen
-                                    by every start beat accepted in cycle t + 16 or later. For earlier start
-                                    beats the order is free.
+                                    by every start beat accepted in cycle t + 16 or later. Behind other
+                                    descriptors it is seen 16 cycles after the one before it, and never later
+                                    than 64 cycles after it was accepted. For earlier start beats the order
+                                    is free.
+Refill and start beats, one bank    Start beats read first. After a refill has been blocked 8 cycles, dispatch
+                                    stalls for 2 cycles, and ``in_ready`` may fall for them.
 Two descriptors, one queue          Posted in the order accepted, into alternate slots.
 Third page while two outstanding    It replaces the current page. The queue drops its packets as DROP_NO_PAGE
                                     until it is initialized.
-CONTEXT write and packets           Ordered by the configuration slot. Start beats accepted before the setup
-                                    phase use the old context, and those accepted after ``apb_ready`` ended
-                                    the access use the new one. In between the order is free, and each packet
-                                    sees one whole context.
-CURSOR or counter read and packets  The value includes all packets ahead of the slot and none behind it.
+Descriptor and INIT clear           The clear enters the descriptor FIFO in order, with ``desc_ready`` held
+                                    at 0 while it waits.
+CONTEXT write and packets           Ordered by the configuration slot, which goes ahead of the next start
+                                    beat once no packet is open. Packets whose start beat was accepted before
+                                    the setup phase, and the packet open when the slot is sent, use the old
+                                    context. Those accepted after ``apb_ready`` ended the access use the new
+                                    one. In between the order is free, and each packet sees one whole context.
+CURSOR read and packets             A value that the cursor held between the setup phase and the answer.
+Counter read and packets            A value between the counts at the setup phase and at the answer.
+                                    INGRESS_DROPS counts a beat one cycle after it is dropped.
 INIT and packets of the queue       The queue is disabled, so packets behind the disabling write are dropped
                                     as DROP_DISABLED. All host writes of earlier packets of the slice have
                                     left ``hw_*`` before INIT completes. Records waiting in the open batch are
@@ -360,17 +384,24 @@ FLUSH and a filling batch           Ordered by the configuration slot. The compl
                                     packets ahead of it, and packets behind it start a new batch. An empty
                                     batch sends no completion. The APB access may end before the completion
                                     leaves ``cpl_*``.
-Completion and its host writes      The completion leaves after the last write of its packets.
+Completion and its host writes      The completion is first presented in a cycle after the last write of its
+                                    packets was accepted.
 Back-to-back packets, one queue     Each packet sees the cursor left by the one before it, as if handled one
                                     at a time.
-Writes of different slices          Free order between slices, served round robin.
+Writes of different slices          Free order between slices. Slices 0 and 2 share one pair of the merge and
+                                    slices 1 and 3 the other. Each pair and the merge of the pairs serve
+                                    round robin.
+Completions of different slices     Round robin among the slices whose oldest completion no longer waits for
+                                    its writes.
 APB to core state, reset or sweep   ``apb_slverr``. ID and STATUS answer normally.
 APB waiting when ``rst_n`` falls    ``apb_slverr``. The sweep undoes any effect.
 APB while ``presetn`` is low        Not taken, ``apb_ready`` stays 0.
-APB reset, slice command pending    The command's effect stands and its response is discarded when it
+APB reset, command pending          The command's effect stands and its response is discarded when it
                                     returns. The next access to core state waits until then.
 ``hw_ready`` held low               Writes, completions and APB accesses of the slices wait. The ingress
                                     stops once the skids are full.
+``cpl_ready`` held low              Completions wait in the top and then in the slices. A slice whose
+                                    completion queue is full freezes, and the ingress stops behind it.
 ==================================  ==========================================================================
 
 10 Resets at the ports
@@ -391,10 +422,17 @@ APB, ID and STATUS    answer, STATUS[0] = 0                       ``apb_ready`` 
 APB, core state       ``apb_slverr``                              ``apb_ready`` = 0
 ====================  ==========================================  =============================================
 
-After ``rst_n`` rises, ``in_ready`` and ``desc_ready`` stay 0 through the
-sweeps and rise within 300 ``clk`` cycles, so a beat or descriptor offered in
-the first cycle after the reset waits. After ``presetn`` rises, ``apb_ready``
-stays 0 for up to three ``pclk`` cycles while the synchronized reset ends, so
-an access started in the first cycle waits and then completes normally. The
-core leaves the ``pclk`` registers untouched, and ``presetn`` leaves contexts,
-cursors, pages and traffic untouched.
+Each reset reaches the port logic through a two-stage synchronizer.
+``in_ready``, ``desc_ready``, ``hw_valid`` and ``cpl_valid`` are 0 after the
+third ``clk`` edge with ``rst_n`` low, and ``apb_ready`` after the third
+``pclk`` edge with ``presetn`` low. A transfer in the two cycles before is
+lost in the reset.
+
+After ``rst_n`` rises, ``in_ready`` and ``desc_ready`` stay 0 for at least 256
+``clk`` cycles, through the sweeps, and rise within 300, so a beat or
+descriptor offered in the first cycle after the reset waits. After
+``presetn`` rises, ``apb_ready`` stays 0 for up to three
+``pclk`` cycles while the synchronized reset ends, so an access started in the
+first cycle waits and then completes normally. The core leaves the ``pclk``
+registers untouched, and ``presetn`` leaves contexts, cursors, pages and
+traffic untouched.

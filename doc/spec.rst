@@ -12,10 +12,11 @@ cut into power-of-two strides, and each packet claims whole strides from its
 queue's cursor. The block is built in ASAP7 at 1.0 GHz as one top level,
 ``rqp_top``, which holds the spine logic, four page SRAMs and four instances of
 one hardened placement slice, ``rqp_slice``. It has 28 SRAM macros and about
-119,000 cells (est.).
+145,000 cells as placed (est., section 10.6).
 
-Figures marked (est.) rest on an estimate and name the run that will replace
-them. RTL freeze has not been declared.
+Measured figures name the run record that holds them (runs/NAME.rst). Figures
+marked (est.) rest on an estimate or on the typical-only timing views of the
+SRAMs and register files. RTL freeze is not declared yet.
 
 1 Overview
 ==========
@@ -36,8 +37,8 @@ Page SRAMs         ``u_page0`` to ``u_page3``    bank b holds the queues with qu
 Core clock         ``clk``                       1.000 ns in ``func``, 10 ns in ``shift``
 APB clock          ``pclk``                      10 ns, asynchronous to ``clk``, top only
 Resets             ``rst_n``, ``presetn``        active low, asynchronous at the top pins
-Modes              ``func``, ``shift``           ``shift`` holds ``scan_en`` = 1
-Sizing parameter   ``SKID_DEPTH``                3, legal 2 to 4
+Modes              ``func``, ``shift``           ``scan_en`` = 0 in ``func``, 1 in ``shift``
+Sizing parameter   ``SKID_DEPTH``                4, legal 2 to 4
 =================  ============================  ==============================================
 
 1.2 Targets
@@ -81,9 +82,9 @@ row and completion record are given in the Interface document, section 5.
 
 The queue and length of a packet are taken from its start beat. The slice
 computes the strides the packet claims as
-n = (headroom + length + stride - 1) >> log2 stride, with a minimum of 1, so a
-packet is padded to a stride boundary and the next packet of the queue starts
-on a fresh stride. The first case of the table below that applies decides the
+n = (headroom + length + stride - 1) >> log2 stride, with a length of 0 taken
+as 1 byte, so a packet is padded to a stride boundary and the next packet of
+the queue starts on a fresh stride. The first case of the table below that applies decides the
 packet.
 
 ====  =====================================  ==================================================
@@ -107,8 +108,9 @@ nothing to the host and leaves no record.
 
 Each queue has a page row in the top with two slots and a post count. A
 descriptor posts its page into slot (post count mod 2), with a tag equal to
-post count mod 4, marks the slot valid and increments the post count. The
-current page is the valid slot whose tag equals the cursor's page sequence. The
+post count mod 4, marks the slot valid and increments the post count. Posts
+alternate between the slots, so the current page is always slot page
+sequence[0], taken when it is valid and its tag equals the page sequence. The
 next page is the other slot if it is valid and its tag is the page sequence
 plus one, modulo 4.
 
@@ -125,8 +127,10 @@ that line. The packet takes ceil((headroom + length) / 64) lines at consecutive
 line addresses, and ``hw_be`` marks the packet bytes of each line. Headroom
 bytes and filler are not written. Bytes beyond the length field are never
 written. A line that would hold only such bytes is not sent, and the byte
-enables of the last line stop at the length. A packet that ends short of its
-length writes only the bytes it carried.
+enables of the last line stop at the length. A line is sent only if it holds
+an enabled byte. A packet that ends short of its length writes only the bytes
+it carried. An abort closes the packet without bytes of its own, so its line
+carries only the bytes left over from the previous beat within the length.
 
 2.5 Length errors
 -----------------
@@ -191,8 +195,11 @@ packet, ceil((headroom + length) / 64), are no more than its beats. This holds
 at headroom 0 for every length, and back-to-back 64-byte packets to one queue
 then run at one per cycle. When the headroom plus the bytes of the end beat
 exceed 64, the packet has one line more than it has beats. The tail line then
-takes a cycle of its own, and the packet runs at one line per cycle, the rate
-of the single 512-bit host port. Back-to-back 64-byte packets at headroom 2 run
+takes a cycle of its own, for which the whole slice pipeline holds and the
+slice's ``in_ready`` falls for one cycle. The hold is taken whenever the
+enabled bytes of a closing beat pass the line end, whether the packet was
+placed or dropped. The packet runs at one line per cycle, the rate of the
+single 512-bit host port. Back-to-back 64-byte packets at headroom 2 run
 at one packet every two cycles. The ingress and the host port are shared by
 the four slices, so the block as a whole carries at most one beat in and one
 line out per cycle.
@@ -201,8 +208,10 @@ The bench's sustained workload measures 1000 x beats accepted / cycles from
 the first to the last acceptance, over 64-byte packets sent back to back to one
 queue across at least four pages with refills and no drop. It prints
 ``FIGURE ingress_permille N`` at headroom 0 (goal 1000) and
-``FIGURE ingress_permille_headroom2 N`` at headroom 2 (expected 500, data
-checked). A many-queue run of one slice with refills must also show no drop.
+``FIGURE ingress_permille_headroom2 N`` at headroom 2, with the data checked.
+The headroom-2 figure is 500 in steady state and reads about 511 over the
+window, because a few beats enter before the first tail line. A many-queue run
+of one slice with refills must also show no drop.
 
 3 Units
 =======
@@ -210,32 +219,34 @@ checked). A many-queue run of one slice with refills must also show no drop.
 The top holds the units below, listed west to east in the order the data
 meets them.
 
-==================  ==========================================================================
-Unit                Function
-==================  ==========================================================================
-``rqp_ingress``     registered ``in_ready``, two-entry skid, sideband decode, malformed beats
-``rqp_desc``        descriptor FIFO of 4 entries, refill by read-modify-write
-``rqp_page_table``  page banks interleaved by queue[1:0], entry registers, page mux, sweep
-``rqp_dispatch``    spine stage broadcasting beat, sideband and page row to the slices
-``rqp_merge``       lane-sliced 4:1 write merge with registered grant, completion merge
-``rqp_apb``         APB slave on ``pclk``, ID and STATUS
-``rqp_cdc_bridge``  toggle handshake between ``pclk`` and ``clk``, configuration slots
-``rqp_reset``       synchronizers, reset state crossings, reset pipeline, ready after sweeps
-==================  ==========================================================================
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+``rqp_ingress``        registered ``in_ready``, two-entry skid, sideband decode, malformed beats
+``rqp_desc``           descriptor FIFO of 4 entries, queue initialization requests
+``rqp_page_table``     page banks interleaved by queue[1:0], entry registers, refill engine, sweep
+``rqp_dispatch``       spine stage broadcasting beat, sideband and page row to the slices
+``rqp_merge``          lane-sliced 4:1 write merge, completion holds behind their writes
+``rqp_apb``            APB slave on ``pclk``, address decode, ID and STATUS
+``rqp_cdc_bridge``     toggle handshake between ``pclk`` and ``clk``
+``rqp_apb_sequencer``  core side of register commands, initialization sequence
+``rqp_reset``          synchronizers, reset state crossings, reset pipeline, ready after sweeps
+=====================  ==========================================================================
 
 Each slice holds the units below.
 
-==================  ==========================================================================
-Unit                Function
-==================  ==========================================================================
-``rqp_slice_in``    port registers, queue-state and completion row reads
-``rqp_alloc``       stride count, cursor loop with forwarding, overflow, filler, page select
-``rqp_addr``        64-bit host line address and byte enables
-``rqp_realign``     512-bit byte rotator by the headroom, carry between beats, tail line
-``rqp_wr_skid``     write-request skid of ``SKID_DEPTH`` entries, stall to the pipeline
-``rqp_cpl``         record write, batching and completion output
-``rqp_cfg``         configuration slots, counters, sweep after reset
-==================  ==========================================================================
+=====================  ==========================================================================
+Unit                   Function
+=====================  ==========================================================================
+``rqp_slice_ctrl``     pipeline freeze, tail hold and ``in_ready`` from one next state
+``rqp_slice_in``       port registers, queue-state and completion row reads
+``rqp_alloc``          stride count, cursor loop with forwarding, overflow, filler, page select
+``rqp_addr``           64-bit host line address and byte enables
+``rqp_realign``        512-bit byte rotator by the headroom, carry between beats, tail line
+``rqp_wr_skid``        write-request skid of ``SKID_DEPTH`` entries, output register, stall
+``rqp_cpl``            record write, batching, completion queue of four entries
+``rqp_cfg``            configuration slots, counters, sweep after reset
+=====================  ==========================================================================
 
 SRAMs, clock gates and synchronizers appear only behind the wrappers
 ``rqp_ram_sp``, ``rqp_ram_1r1w``, ``rqp_clock_gate`` and ``rqp_sync``. The
@@ -262,22 +273,30 @@ Cycle  Level  Work
 3      slice  queue-state read launched (completion rows too on an end beat)
 4      slice  row data out, forwarding from stages 6 and 7, stride count
 5      slice  cursor loop (forward, 16-bit add, overflow), realigner first half
-6      slice  line address and byte enables, realigner second half, write into the skid, rows written
-7      slice  slice output register ``hw_*``
-8      top    merge stage of the west pair, at each lane's x position
-9      top    merge stage of the east pair
-10     top    east-end output register
-11     top    ``hw_valid`` = 1, first write accepted with ``hw_ready`` = 1
+6      slice  line address and byte enables, realigner second half, rows written, line into the slice
+              output register ``hw_*`` (through the skid when it holds lines)
+7      top    hand-over into the head of the slice's pair, at each lane's x position
+8      top    round-robin merge of the two pairs
+9      top    east-end output register
+10     top    ``hw_valid`` = 1, first write accepted with ``hw_ready`` = 1
 =====  =====  ==========================================================================================
+
+The west pair holds slices 0 and 2 and the east pair slices 1 and 3. Each
+pair has a head and one skid entry behind a registered grant, which grants
+both slices while the pair is empty, one of them in round robin while one
+entry is held, and neither while both are held. The merge stage serves the
+two pairs round robin, and the output register has a skid of its own. These
+seven 634-bit stages (data, byte enables and line address) make up most of
+the top's registers.
 
 4.2 Latency bound
 -----------------
 
 The first write latency is the cycle in which the packet's first write is
 accepted at ``hw_*`` less the cycle in which its start beat was accepted. It
-is 11 cycles without contention, against a bound of 12. The spare cycle is
-kept for one more spine stage if the page path or the write merge misses
-timing after placement (section 10.4). Without contention means that
+is 10 cycles for an isolated packet, against a bound of 12. The two spare
+cycles are kept for spine stages if the page path or the write merge misses
+the clock in flat timing (section 10.4). Without contention means that
 ``hw_ready`` is high, no refill stall, configuration slot or tail line falls
 in the packet's window, and no other slice's write is granted ahead of it.
 Every bench run prints ``FIGURE first_write_latency N``, the largest latency
@@ -285,8 +304,9 @@ over its packets without contention.
 
 The cursor loop of cycle 5 is the tightest path of the slice. It runs from the
 registered cursor through the compare with the queue of the slot one ahead,
-a mux, the 16-bit add and the overflow compare, back to the register. No
-stage of the bound is left to split it.
+a mux, the 16-bit add and the overflow compare, back to the register.
+Back-to-back packets of one queue run at one per cycle, so the loop cannot be
+split across stages.
 
 4.3 Bypasses
 ------------
@@ -296,15 +316,21 @@ the page SRAM returns X after a write cycle, so the design forwards around each
 such meeting. The page table has four bypasses.
 
 * Each bank has an entry register that holds the last row read for a start
-  beat, with its queue. A refill's read does not load it. A start beat whose
+  beat, with its queue. A refill's read never touches it. A start beat whose
   queue matches the entry register of its bank takes the register and leaves
   the bank free.
 * A refill write whose queue matches an entry register also writes that
   register. A queue initialization clears a matching register in the same way.
-* A refill write that is still pending is forwarded to a read of the same row.
+* A lookup of the row that a refill is about to write takes that write in
+  place of a read, and the written row is loaded into the entry register.
 * The page mux takes the bank output only in the cycle after a start beat's
   read and the entry register in all other cycles, so a start beat held at the
   dispatch stage keeps its row while a refill uses the bank.
+
+The refill engine works from a registered copy of the descriptor FIFO's head
+and pops the FIFO one cycle after its write, which keeps the FIFO off the bank
+arbitration paths. With the FIFO empty, a descriptor accepted in cycle t is
+written by cycle t + 11.
 
 The slice forwards whole rows by queue. A row read in cycle 3 misses the rows
 of the three slots ahead of it, and the write of the slot three ahead meets
@@ -318,7 +344,9 @@ Forwarding carries the context with the cursor and both records of a
 completion row. A completion row write always writes all 64 bits, taking the
 record it does not change from the read done for the same slot. A
 configuration slot reads and writes rows through the same stages, so its
-write is forwarded like that of a packet.
+write is forwarded like that of a packet. INIT and FLUSH read the record rows
+as well, and a slot that writes nothing passes its rows on unchanged, so it
+forwards like a write.
 
 4.4 Stalls
 ----------
@@ -329,21 +357,35 @@ The pipeline stalls only in the cases below.
 Cause                       Effect
 ==========================  ==============================================================================
 Write skid filling          all slice stages freeze by clock gate, the slice's ``in_ready`` falls
-Tail line                   stages up to cycle 5 hold one cycle, the slice's ``in_ready`` falls for it
-Refill starved              after 8 cycles without an idle bank, dispatch stalls for 2 cycles
-Configuration slot          takes one spine cycle between packets
+Completion queue full       all slice stages freeze, the slice's ``in_ready`` falls
+Tail line                   the whole slice pipeline holds one cycle, the slice's ``in_ready`` falls for it
+Refill blocked              on a refill's 8th blocked cycle of read or write, dispatch stalls for 2 cycles
+Configuration slot          takes one spine cycle between packets, ahead of the next start beat
 Start beat in open packet   one ingress bubble for the abort sent to the open packet
-``hw_ready`` low            merge stages stall, hand-over skids take the granted write, grant falls
-Completion waiting          held at ``cpl_*`` until its writes have left ``hw_*``
+``hw_ready`` low            output register holds, pair grants fall as their entries fill
+Completion waiting          held in its slice until its writes have been handed over, then in the top
+                            until they have left ``hw_*``
 Configuration response      held until the earlier writes of its slice have left ``hw_*``
 Target slice not ready      ingress holds the beat, later beats wait behind it
 Sweep after core reset      ``in_ready`` and ``desc_ready`` low
 ==========================  ==============================================================================
 
-``SKID_DEPTH`` = 3 holds the write waiting at ``hw_*``, the write that arrives
-in the cycle the top's registered grant takes to fall, and the write made in
-the cycle the registered stall takes to freeze the slice. A depth of 2 costs
-throughput when ``hw_ready`` toggles, and 4 costs area.
+A slice's ``in_ready`` and its freeze come from the same next state, so a
+beat or configuration slot offered while ``in_ready`` = 1 is always taken in
+that cycle. The skid stall is decided from registered state, without
+``hw_ready``. The slice freezes when the lines held in the skid and the output
+register, plus a line that may still be made in the current cycle, reach
+``SKID_DEPTH`` + 1. Each entry beyond the least absorbs one more cycle of
+``hw_ready`` low without a freeze. The depth is 4, the legal depth nearest
+the planned slice size (section 10.6).
+
+A completion's count of writes ahead of it trails ``hw_ready`` by one cycle,
+which keeps ``hw_ready`` off its path and only delays the release. The top
+holds up to four completions of each slice and releases one two cycles after
+its last write at the earliest. Its completion merge serves round robin the
+slices whose head completion no longer waits. Raw ``hw_ready`` and
+``cpl_ready`` at the top each drive only the hold enable of their output
+register, the valid bit of its skid and one departure register.
 
 While the slice is frozen no macro read is launched and each row write is
 issued once, so the read data held at the macro outputs stays valid.
@@ -387,35 +429,46 @@ and the reset state crossings. The toggles and reset states pass through
 toggle has crossed. All crossing paths are bounded by a maximum delay of
 1.0 ns, so that the data settle within one core period of the toggle.
 
-The ``shift`` mode holds ``scan_en`` = 1 by case analysis and runs ``clk`` at
-10 ns. The block has 12 scan chains. Each slice has two, the top has three on
-``clk`` and one on ``pclk``. The chains are stitched after placement, and the
-RTL ties ``scan_out`` to 0.
+Sign-off holds ``scan_en`` at 0 in the ``func`` mode and at 1 in the
+``shift`` mode by case analysis, and ``shift`` runs ``clk`` at 10 ns. The
+layout flow leaves ``scan_en`` free, so that hold is also repaired on the
+shift paths. The RTL ties ``scan_out`` to 0, and the chains are stitched in
+the layout. The 12 chains are listed below.
+
+==========  ======  =====  ==============================================  ===========================
+Level       Chains  Clock  Flops                                           Stitched
+==========  ======  =====  ==============================================  ===========================
+Slice       2       clk    4,257 each (runs/slice-route-1.rst)             leaf by leaf after the tree
+Top         3       clk    3,380, 3,380 and 3,379 (runs/top-place-1.rst)   by location after placement
+Top         1       pclk   90 (runs/top-place-1.rst)                       by location after placement
+==========  ======  =====  ==============================================  ===========================
 
 6.2 Reset structure
 -------------------
 
 No flip-flop has an asynchronous reset, because no ASAP7 scan flop has one.
 Control registers take a synchronous reset and datapath registers take none.
-``rst_n`` enters a two-stage synchronizer on ``clk`` at the top, and the
-synchronized core reset is pipelined through two more registers to the
-synchronous ``rst_n`` of each slice. ``presetn`` enters a two-stage
-synchronizer on ``pclk``. The reset state of each domain is synchronized into
-the other. A reset of either domain clears both halves of the APB bridge, so
-no handshake is left half done. The one exception is the core half's flag
-for an outstanding slice command, which only the core reset clears.
+``rst_n`` enters a two-stage synchronizer on ``clk`` at the top, which resets
+the spine directly. The core half of the bridge takes the reset one cycle
+later, and each slice's synchronous ``rst_n`` two cycles later through two
+more registers. The slice registers its ``rst_n`` once more before the
+several thousand flops it drives. ``presetn`` enters a two-stage synchronizer
+on ``pclk``. The reset state of each domain is synchronized into the other. A
+reset of either domain clears both halves of the APB bridge, so no handshake
+is left half done. The one exception is the core half's flag
+for an outstanding command, which only the core reset clears.
 
 6.3 Core reset alone
 --------------------
 
 While ``rst_n`` is low all ``clk`` state returns to reset. Packets, host
 writes and completions in flight are lost, and ``hw_valid`` and ``cpl_valid``
-fall even if a transfer was waiting. ``in_ready`` and ``desc_ready`` are low
-from the first cycle of the reset. After the release the page banks and the
-slices sweep their macros, and ``in_ready`` and ``desc_ready`` stay low until
-every sweep has ended. The top takes a slice's ``in_ready`` = 1 as the end of
-its sweep. Both rise within 300 ``clk`` cycles of the release, which covers
-the synchronizer and reset pipeline (5 cycles) and the 256-row bank sweep.
+fall even if a transfer was waiting. After the release the page banks and
+the slices sweep their macros. A slice's first ``in_ready`` = 1 marks the end
+of its sweep, about 130 cycles after its ``rst_n`` rises, and the top takes it
+as such. The 256-row bank sweep is the longer one and decides when
+``in_ready`` and ``desc_ready`` rise. The cycle counts at the ports are given
+in the Interface document, section 10.
 
 An APB access to core state during the reset or the sweep ends with
 ``apb_slverr``, as does an access that was waiting for the core when the reset
@@ -426,11 +479,12 @@ again. The ``pclk`` registers keep their state.
 -------------------
 
 While ``presetn`` is low the ``pclk`` state returns to reset and ``apb_ready``
-stays 0, so no access is taken. The bridge is cleared in both domains. Core
-state is untouched and traffic goes on. If a slice command was outstanding,
-its effect on the core stands, its response is discarded when it returns, and
-no new command is sent to the slices before then. The next access to core
-state therefore waits for that response.
+is 0, so no access is taken. The bridge is cleared
+in both domains. Core state is untouched and traffic goes on. The core half
+of the bridge carries commands 0 to 5 to the slices and command 6 reads
+INGRESS_DROPS. If any command was outstanding, its effect on the core stands,
+its response is discarded when it returns, and no new command starts before
+then. The next access to core state therefore waits for that response.
 
 6.5 Minimum reset length
 ------------------------
@@ -445,12 +499,13 @@ Step                                                       Clock  Cycles  Time
 =========================================================  =====  ======  =======
 ``rst_n`` two-stage synchronizer                           clk    3       3 ns
 Reset pipeline to the slice ``rst_n`` ports                clk    2       2 ns
+Slice input register                                       clk    1       1 ns
 Slice synchronous reset taken                              clk    1       1 ns
 Core reset state into ``pclk``, two stages                 pclk   3       30 ns
 ``pclk`` half of the bridge cleared                        pclk   1       10 ns
 Toggle in flight, request into ``clk`` and acknowledge     both   3 + 3   33 ns
 into ``pclk``, lands while both halves are cleared
-Total for ``rst_n``                                                       79 ns
+Total for ``rst_n``                                                       80 ns
 ``presetn`` two-stage synchronizer                         pclk   3       30 ns
 APB reset state into ``clk``, two stages                   clk    3       3 ns
 Core half of the bridge cleared                            clk    1       1 ns
@@ -468,49 +523,55 @@ The 100 ns minimum leaves two ``pclk`` cycles over the longer chain.
 
 The die is a 2x2 of slices around a horizontal spine that holds the top logic
 and the page SRAMs. The north slices are placed R0 and the south slices MX, so
-one layout serves all four and all slice pins face the spine. The regions
-are placed as below (est., to be replaced by the first floorplan of the top).
+one layout serves all four and all slice pins face the spine. The core of the
+top is the spine alone, and the slices stand outside it as blocks. The regions
+of the floorplan in runs/top-place-1.rst are given below.
 
-==============  ============  ==============  ===========
-Region          Origin (um)   Size (um)       Orientation
-==============  ============  ==============  ===========
-``u_slice2``    0, 0          149 x 74.5      MX
-``u_slice3``    157, 0        149 x 74.5      MX
-Spine           0, 74.5       306 x 112
-``u_slice0``    0, 186.5      149 x 74.5      R0
-``u_slice1``    157, 186.5    149 x 74.5      R0
-Die             0, 0          306 x 261
-==============  ============  ==============  ===========
+==============  ==============  ================  ===========
+Region          Origin (um)     Size (um)         Orientation
+==============  ==============  ================  ===========
+``u_slice2``    0, 0            156.06 x 78.03    MX
+``u_slice3``    164.16, 0       156.06 x 78.03    MX
+Spine           0, 78.03        320.22 x 112.05
+``u_slice0``    0, 190.08       156.06 x 78.03    R0
+``u_slice1``    164.16, 190.08  156.06 x 78.03    R0
+Die             0, 0            320.22 x 268.11
+==============  ==============  ================  ===========
 
-The channel between the west and east slices is 8 um. The die width is two
-slices and the channel (2 x 149 + 8 = 306 um). The die height is two slices
-and the spine (2 x 74.5 + 112 = 261 um), where the spine height is set by the
-west-east bisection of section 10.3.
+The die width is two slices and the channel between them
+(2 x 156.06 + 8.10 = 320.22 um). The channel is 8 um rounded up, so that the
+east slices stand on the 0.432 um grid of the slice's M3 and M5 pins. The die
+height is two slices and the spine (2 x 78.03 + 112.05 = 268.11 um), where the
+spine height is set by the west-east bisection of section 10.3 and rounded to
+whole cell rows. The spine's rows start 1.08 um inside the slices' pin edges.
 
 7.2 Slice
 ---------
 
-All slice pins lie on the long edge that faces the spine, the south edge in
-the slice's own frame. The 64 byte lanes run west to east, lanes 0 to 31 west
-of the middle and 32 to 63 east of it. Each lane holds its ``in_data``,
-``hw_data`` and ``hw_be`` pins side by side (17 pins) at a pitch of 1.6 um
-(est.). The control group (clock, reset, sideband, page row, address,
-completion, configuration and scan) takes the middle 46.6 um (est.). The pin
-order is identical in all four instances, because the spine's repeaters and
-write merge run lane by lane.
+The slice in runs/slice-route-1.rst is 156.06 x 78.03 um, with its core
+1.08 um inside the outline. All 1,576 pins lie on the long edge that faces
+the spine, the south edge in the slice's own frame, alternately on M3 and M5.
+They are spread evenly between 2 um keep-outs at the corners, about 0.097 um
+apart. Byte lanes 0 to 31 run west of the control group and 32 to 63 east of
+it. Each lane holds its ``in_data``, ``hw_data`` and ``hw_be`` pins side by
+side (17 pins, about 1.64 um). The control group (clock, reset, sideband, page
+row, address, completion, configuration and scan) takes the middle 47 um. The
+pin order is identical in all four instances, because the spine's repeaters
+and write merge run lane by lane. Every port has a buffer of its own.
 
 The logic band lies along the pin edge, with the realigner and output
-registers next to the pins. The six macros stand in a row behind the control
-group, with their far edges 1 um from the back edge of the slice. They form
-three pairs, MY on the west and R0 on the east of each pair, so that the pin
-edges of a pair face a shared channel of 5 um (est.). The queue-state pair is
-in the middle, next to the cursor loop, with one completion pair on either
-side. In the MX instances the macros appear as R180 and MX.
+registers next to the pins. The six register files stand in a row along the
+back edge of the core, centred behind the control group. They form three
+pairs, MY on the west and R0 on the east of each pair, so that the pin edges
+of a pair face a shared channel of 18 um, and the pairs stand 2 um apart. The
+queue-state pair is in the middle, next to the cursor loop, with one
+completion pair on either side. In the MX instances the macros appear as R180
+and MX.
 
-Macros in both levels may only be placed R0, MX, MY or R180, because
-ASAP7 fixes the direction of fins and gates. Each macro has a placement
-keep-out of 1 um (est.). The figures marked (est.) in this section are to be
-replaced by the first floorplan of the slice.
+Macros in both levels may only be placed R0, MX, MY or R180, because ASAP7
+fixes the direction of fins and gates. Each register file has a placement
+keep-out of 2 um. Each page SRAM has 1 um, and one more cell row above and
+below.
 
 7.3 Spine and page SRAMs
 ------------------------
@@ -526,29 +587,29 @@ The four page SRAMs (16.72 x 84.0 um) stand upright in one column in the
 middle of the spine, centred on the die. They form two pairs whose pin edges
 face a 10 um channel, which holds each bank's address, write data and entry
 registers. The page mux and dispatch registers sit in a 10 um gap between the
-pairs at the die centre. The positions below are estimates (est., to be
-replaced by the first floorplan of the top).
+pairs at the die centre. The positions in runs/top-place-1.rst are given
+below.
 
 =============  ====  ================  ===============  ===========  ========
 Instance       Bank  x (um)            y (um)           Orientation  Pin edge
 =============  ====  ================  ===============  ===========  ========
-``u_page0``    0     104.56 to 121.28  88.5 to 172.5    MY           east
-``u_page1``    1     131.28 to 148.00  88.5 to 172.5    R0           west
-``u_page2``    2     158.00 to 174.72  88.5 to 172.5    MY           east
-``u_page3``    3     184.72 to 201.44  88.5 to 172.5    R0           west
+``u_page0``    0     111.67 to 128.39  92.06 to 176.06  MY           east
+``u_page1``    1     138.40 to 155.12  92.06 to 176.06  R0           west
+``u_page2``    2     165.13 to 181.85  92.06 to 176.06  MY           east
+``u_page3``    3     191.86 to 208.58  92.06 to 176.06  R0           west
 =============  ====  ================  ===============  ===========  ========
 
 A strip of 14 um above and below the column carries west-east wires on M2, M4
 and M6 and holds the merge and broadcast cells of the lanes that lie over the
 column. The longest page path runs from bank 3 through the page mux to the
-control group of a west slice, about 160 um (est., to be replaced by the
-first placement of the top).
+``in_page`` pins of a west slice, about 180 um (est.).
 
 7.4 Routing layers
 ------------------
 
-The slices route signals on M1 to M6 and bring their supply out on M7. The top
-routes signals on M1 to M7 and uses M8 and M9 for power. M2, M4 and M6 run
+The slices route signals on M2 to M6 and bring their supply out on M7. The top
+routes signals on M2 to M7 and uses M8 and M9 for power. M1 carries only the
+cells' pins and rails, and clock nets use M4 and above. M2, M4 and M6 run
 horizontally at pitches of 36, 48 and 64 nm, and 6 of the 7 M2 tracks of each
 270 nm cell row are free for signals. M3, M5 and M7 run vertically at 36, 48
 and 64 nm. The SRAM abstracts block M1 to M4 over their whole outline and leave
@@ -559,27 +620,42 @@ M5 to M7 free.
 
 Each slice has M1 and M2 rails along its cell rows, M5 and M6 straps, and M7
 straps as its supply pins. The spine has the same rails and M5 straps, with
-M6 straps in VDD and VSS pairs 0.288 um wide every 10.8 um (est., to be
-confirmed by the static IR-drop run of the top), across its whole width and
-over the SRAMs. The M4 supply pins of each macro are reached
-by M5 straps over it.
+M6 straps in VDD and VSS pairs 0.288 um wide every 10.8 um across its whole
+width and over the SRAMs. The M4 supply pins of each macro are reached by M5
+straps over it.
 
 The top adds M8 and M9 over the whole die, dropping onto the M7 supply pins of
 the slices and the spine's M7. The die is fed along the M9 straps under the
-chip's bumps, at a pitch of 45 um or less for each rail. A single feed point
+chip's bumps, which repeat every 40.5 um for each rail. A single feed point
 would cost about 5.5% at the expected power density, so feeding along the
-straps is required to meet the top's share of section 10.5.
+straps at 45 um or less is required to meet the top's share of section 10.5.
 
 9 Clock tree
 ============
 
-``clk`` enters at the west end of the spine and runs to a root at the die
-centre. From there an H-tree branches to the four slice clock pins in the
-middle of each control group and to the spine's register groups. The top's
-tree is balanced to the slice clock pins plus the slice's internal insertion
-delay, so that the port registers on both sides of each slice boundary see
-the same clock. Each 512-bit stage has a clock gate. ``pclk`` has a
-small tree at the west end only.
+``clk`` enters at the west end of the spine. Its tree is buffered from the
+pin to a root at the centre of the sinks, 24 um west of the die centre, and
+branches from there to the four slice clock pins in the middle of each
+control group and to the spine's registers. The slice clock pins are sinks
+that carry the slice's insertion delay from its timing view, and the page
+SRAMs' clock pins are ordinary sinks. In runs/top-place-1.rst the slices'
+registers arrive from 16 ps before to 2 ps after the mean of the top's
+registers at SS (8 ps before to 5 ps after at FF), and the page SRAMs within
+9 ps of it. ``pclk`` has a small tree at the west end only.
+
+The slice's tree starts at its ``clk`` pin in the middle of the south edge,
+with a skew limit of 25 ps. The 22 stage clock gates stand near the root, each
+with its subtree over the flops of its stage, and the register files are
+ordinary sinks of the tree. The figures of the routed slice in
+runs/slice-route-1.rst are given below.
+
+=============================  ==========  ==========
+Figure                         SS          FF
+=============================  ==========  ==========
+Mean register latency          213 ps      122 ps
+Spread of register arrivals    18.6 ps     14.5 ps
+Register files from the mean   0 to +6 ps  0 to +6 ps
+=============================  ==========  ==========
 
 10 Budgets
 ==========
@@ -587,23 +663,23 @@ small tree at the west end only.
 10.1 Area
 ---------
 
-The area budget is derived below. The cell areas are estimates to be replaced
-by the first synthesis of each level.
+The area figures are derived below. The slice outline is sized from the
+synthesized netlist, with every flop counted at the area of its scan cell.
 
-===========================  ==============  ==================================================
-Item                         Figure          Basis
-===========================  ==============  ==================================================
-Slice cell area              4,200 um2 est.  6,000 scan flops at 0.36 um2, 20,000 gates at
-                                             0.10 um2
-Slice macro area             1,685 um2       6 x 8.36 x 33.6 um
-Slice outline                149 x 74.5 um   (4,200 + 1,685) / 0.53 = 11,100 um2 at 2:1
-Slice utilization            53% est.        cells, taps and macros over core at floorplan
-Top cell area                2,800 um2 est.  5,000 flops at 0.36 um2, 10,000 gates at 0.10 um2
-Page SRAM area               5,618 um2       4 x 16.72 x 84.0 um
-Spine                        306 x 112 um    height from the bisection of section 10.3
-Spine utilization            25% est.        (2,800 + 5,618) / 34,272 um2
-Die                          306 x 261 um    79,866 um2
-===========================  ==============  ==================================================
+===========================  ==================  ==================================================
+Item                         Figure              Basis
+===========================  ==================  ==================================================
+Slice macro area             1,685 um2           6 x 8.36 x 33.6 um
+Slice outline                156.06 x 78.03 um   core 153.90 x 75.87 um at 2:1, holding 6,188 um2
+                                                 of cells, taps and macros at 53%
+Slice utilization            57%                 routed, runs/slice-route-1.rst
+Slice cell area              6,703 um2           routed, runs/slice-route-1.rst
+Page SRAM area               5,618 um2           4 x 16.72 x 84.0 um
+Spine                        320.22 x 112.05 um  height from the bisection of section 10.3
+Top cell area                7,230 um2           placed, runs/top-place-1.rst
+Spine utilization            24.4%               7,230 / (35,189 - 5,618) um2 of spine rows
+Die                          320.22 x 268.11 um  85,854 um2
+===========================  ==================  ==================================================
 
 The spine is sized by its wires and not by its cells.
 
@@ -614,13 +690,13 @@ The pin counts and the capacity of each edge are given below. A slice edge
 takes pins on M3 and M5, a spine end on M4 and M6, at the track spacing of
 section 7.4.
 
-=====================  ======  =======  ========  ==========  =====
-Edge                   Pins    Length   Pins/um   Capacity    Use
-=====================  ======  =======  ========  ==========  =====
-Slice, spine edge      1,576   149 um   10.6      2,931       54%
-Spine, west end        822     112 um   7.3       2,041       40%
-Spine, east end        785     112 um   7.0       2,041       38%
-=====================  ======  =======  ========  ==========  =====
+=====================  ======  ==========  ========  ==========  =====
+Edge                   Pins    Length      Pins/um   Capacity    Use
+=====================  ======  ==========  ========  ==========  =====
+Slice, spine edge      1,576   156.06 um   10.1      3,070       51%
+Spine, west end        822     112 um      7.3       2,041       40%
+Spine, east end        785     112 um      7.0       2,041       38%
+=====================  ======  ==========  ========  ==========  =====
 
 A slice has 706 ingress pins with the page row, 642 host write, 143
 completion, 78 configuration and 7 clock, reset and scan pins, of which 1,088
@@ -653,14 +729,16 @@ At 60%                                               1,698
 A height of 108 um gives 1,557 tracks at 60%, with no margin, and 112 um
 gives 1,698, about 10% over the need. Without M2 the column would offer only
 1,328, so the strips hold no cells beyond those of the lanes over the column.
-The figure is to be replaced by the global route overflow of the first
-placement of the top.
+The global route of the placed top left no gcell edge short of tracks, and
+9.4% of the die, most of it beside the SRAM column, asks for more than
+detailed routing can fill (runs/top-place-1.rst). Detailed routing of the top
+has not been reached (runs/top-route-1.rst).
 
 The realigner's log shifter sends 2 x (32 + 16 + 8 + 4 + 2 + 1) x 8 = 1,008
 wires (est.) across the middle of the slice's logic band. The band is about
 39 um deep and offers about 2,290 horizontal tracks on M2, M4 and M6, so the
-shifter takes 44% of them. This is to be replaced by the global route of the
-first slice placement.
+shifter takes 44% of them. The routed slice has no gcell edge short of tracks
+and no router marker (runs/slice-route-1.rst).
 
 10.4 Port budgets
 -----------------
@@ -687,12 +765,13 @@ figures are handed over together.
 
 The page path sets the top's share at the slice input. The macro's 218 ps
 read becomes 240 ps with the derate, and 30 ps goes to uncertainty, which
-leaves about 330 ps (est.) for the page mux and about 160 um of repeated wire.
-If it does not fit, the spare cycle of section 4.2 takes a register stage on
-the page path. The grant to the slices is registered because ``hw_ready``
-taken straight to the west slices costs about 650 ps (est.) against the
-600 ps share. Both estimates are to be replaced by flat timing of the first
-placement of the top.
+leaves about 330 ps (est.) for the page mux and about 180 um of repeated wire.
+If it does not fit, one of the spare cycles of section 4.2 takes a register
+stage on the page path. The grant to the slices is registered because
+``hw_ready`` taken straight to the west slices costs about 650 ps (est.)
+against the 600 ps share. Flat timing across both levels has not been run,
+because routing of the top stopped at the global route
+(runs/top-route-1.rst).
 
 10.5 IR drop
 ------------
@@ -701,27 +780,42 @@ The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. A slice gets 0.5% and the top 2.5%. A split of 1% and 2%
 fails, because at about 3.3 W/mm2 the top's drop with feed points along the M9
 straps is about 2.7% (est.). The 2.5% share and a feed pitch of 45 um or less
-for each rail cover it, and the larger die brings the density down to about
-2.6 W/mm2 over the die and 3.6 W/mm2 in a slice (est.). The figures are to be
-replaced by the static IR-drop runs of both levels, with 3 mW for each
-``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``.
+for each rail cover it, and the measured die brings the density down to about
+2.4 W/mm2 over the die and 3.3 W/mm2 in a slice (est.). The drop estimated at
+placement of the top, with 40 mW a slice and 5 mW an SRAM, is 1.32% on VDD
+and 1.81% on VSS (est., runs/top-place-1.rst). No static IR-drop run of either
+level exists yet. It takes 3 mW for each ``fakeregfile_128x64`` and 5 mW for
+each ``fakeram_256x128``.
 
 10.6 Cells, threshold voltage and power
 ---------------------------------------
 
 The remaining budgets are given below.
 
-=====================  ===================  ===========================================
-Budget                 Figure               Basis
-=====================  ===================  ===========================================
-Cells, slice           26,000 est.          set mostly by ``SKID_DEPTH``
-Cells, top             15,000 est.          about 3,000 of them in the merge skids
-Cells, total           119,000 est.         4 x 26,000 + 15,000
-Cell ceiling           twice the plan       52,000 a slice, 30,000 the top
-SLVT share             25% at most          at each level, RVT and LVT for the rest
-Power, slice           40 mW est.           18 mW of macros and 22 mW of logic
-Power, top             50 mW est.           20 mW of macros and 30 mW of logic
-=====================  ===================  ===========================================
+=====================  ========================  ==========================================================
+Budget                 Figure                    Basis
+=====================  ========================  ==========================================================
+Cells, slice           22,000 synthesized        21,893 at ``SKID_DEPTH`` 4 (runs/synth-1.rst), 22,244 with
+                                                 the registered reset, 8,514 of them registers
+                                                 (runs/slice-route-1.rst)
+Cells, slice           28,000 routed (est.)      24,161 placed besides taps, then clock and hold buffers
+                                                 (runs/slice-route-1.rst)
+Cells, top             27,500 synthesized        27,100 with 9,065 registers (runs/synth-1.rst), 10,229
+                                                 registers in runs/top-place-1.rst
+Cells, top             48,000 placed             48,031 with the repeaters of the broadcast and merge
+                                                 lanes (runs/top-place-1.rst)
+Cells, total           145,000 placed (est.)     4 x 24,161 + 48,031
+Cell ceiling           52,000 and 30,000         a slice and the top, twice the first plan
+SLVT share             25% at most               at each level, none in the routed slice
+Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
+Power, top             50 mW est.                20 mW of macros and 30 mW of logic
+=====================  ========================  ==========================================================
 
-The cell counts are to be replaced by the first synthesis of each level, and
-the power by the sustained workload's activity on the routed design.
+The first plan gave 26,000 cells a slice and 15,000 for the top. No legal
+``SKID_DEPTH`` reaches the slice figure (20,463 cells at 2, 21,044 at 3 and
+21,893 at 4, runs/synth-1.rst), so the depth is 4, the nearest. The top is 1.8
+times its plan, because the write merge holds seven 634-bit stages and
+four-entry completion holds per slice (5,976 of its 9,065 registers). Nothing
+was padded or cut to meet the plan. The placed top is over the 30,000-cell
+ceiling. The power figures are to be replaced by the sustained workload's
+activity on the routed design.
