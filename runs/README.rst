@@ -2,9 +2,9 @@
 .. README.rst : run table of both levels
 .. -----------------------------------------------------------------------------
 
-==========
+============================================================================
 Run record
-==========
+============================================================================
 
 Each run that decided something has a record beside this table, with its
 paths, diagnosis, fix and the figures before and after. Slack is at the slow
@@ -15,14 +15,14 @@ page SRAMs' typical-only timing view is an estimate.
 
 The table below lists the runs in order.
 
-=============  =======================================  ========  ========  =====  ========  ===  ====================================
-Run            Stage reached                            WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area
-=============  =======================================  ========  ========  =====  ========  ===  ====================================
-synth-1        synthesis of both levels                 est. -5   n/a       n/a    n/a       n/a  slice 21,044 cells, top 27,100 cells
-slice-place-1  slice placed (SKID_DEPTH 3)              +14.5     0         -6.7   0         n/a  5,200 um2 synth., 52.8%
-slice-route-1  slice routed, GDS and views              +24.6     0         +11.8  0         0    6,703 um2 cells, 57%
-top-place-0    top placed on a stand-in slice abstract  +4.4      0         -19.2  0         n/a  6,329 um2 spine cells
-=============  =======================================  ========  ========  =====  ========  ===  ====================================
+Run
+synth-1
+slice-place-1
+slice-route-1
+top-place-0
+top-place-1
+top-route-1
+============================================================================
 
 The records are:
 
@@ -31,3 +31,5 @@ The records are:
 * ``slice-place-1.rst``: the slice's first placement.
 * ``slice-route-1.rst``: the slice from placement to GDS and views.
 * ``top-place-0.rst``: the top's first placement on a stand-in abstract.
+* ``top-place-1.rst``: the top's scan, placement and clock tree on the slice's views.
+* ``top-route-1.rst``: the top's first routing run, stopped in repair.

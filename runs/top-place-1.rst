@@ -2,9 +2,9 @@
 .. top-place-1.rst : top placement and clock tree on the routed slice
 .. -----------------------------------------------------------------------------
 
-==============================================================
+===============================================================
 Top run 1: placement and clock tree on the routed slice's views
-==============================================================
+===============================================================
 
 The top was floorplanned and placed again on the routed slice's own abstract
 and timing views (``build/rqp_slice/views``), then scan-swapped, stitched and
