@@ -9,7 +9,10 @@ Khene-RQP Design Review
 The plan of the block was reviewed against its requirements by working
 concrete cases through it, recomputing its budgets and reporting only the
 faults that a case could show. Rows R1 to R11 come from the first review and
-rows S1 to S5 from a later review of the same plan. A finding is high where
+rows S1 to S5 from a later review of the same plan. Rows M1 to M3 were found
+by the protocol models, and rows C1 to C8 by a review of the changes made to
+the plan since, worked from the documents and run records alone. A finding
+is high where
 the case loses or corrupts data, stops a queue or cannot be built, and medium
 where it misses a budget or a rate.
 
@@ -91,4 +94,40 @@ S5    high      A slice command stalled behind ``hw_ready``         A core-side 
                 survives an APB reset, and its late response        survives ``presetn``, and its response is     ``+test=reset``
                 answers the next access, so later reads can run     discarded before a new command is sent.
                 one behind.
+M1    high      INIT of an enabled queue cleared its page row       The top reads the context first and ends an   ``rqp_messages.m``,
+                through the descriptor path before the slice        INIT of an enabled queue with slverr,         ``+test=review``
+                refused it, leaving an enabled queue with no pages  changing nothing.
+                (protocol model).
+M2    high      An INIT answer could reach the host before an       Slice command answers wait for every earlier  ``rqp_messages.m``; bench case to
+                earlier completion of the slice that was held at    completion of the slice to leave ``cpl_*``    be added (open)
+                ``cpl_*``, so the host freed pages that a later     as well as its writes.
+                record named (protocol model).
+M3    high      A tail-line hold of only the early stages let the   The tail line holds the whole slice pipeline  ``rqp_pipeline.m``,
+                packet ahead leave while the next one decided on a  for one cycle.                                ``+test=directed``
+                stale cursor (protocol model).
+C1    medium    The spine crossing count left out the page rows     Open. Pre-mux each bank pair in its channel   runs/top-route-2.rst (when routed)
+                that cross the inner SRAMs to reach the page mux,   or add spine height, decided from the top's
+                which takes the count over a page SRAM to about     detailed routing.
+                1,800 to 2,050 wires against 1,698 tracks at 60%.
+C2    medium    The placed block has about 145,000 cells against    Open. The budget is restated by part in the   ``check-cells`` (listed miss)
+                about 119,000 planned, and the placed top is over   specification; nothing is added or cut for
+                twice its planned 15,000 cells.                     size.
+C3    low       No stated case needs the fourth skid entry, which   Held. The fourth entry absorbs a second       ``+test=stalls``
+                costs about 850 cells.                              cycle of ``hw_ready`` low without a freeze,
+                                                                    and depth 4 is the legal depth nearest the
+                                                                    planned size.
+C4    low       The ready outputs fall after the third or fourth    The interface gives the third or fourth edge  ``+test=reset``
+                clock edge of ``rst_n``, so up to four transfers,   and up to four transfers.
+                not two, are taken and lost.
+C5    low       The flow times ``scan_en`` at 1 GHz although it is  Sign-off holds ``scan_en`` at 0 in the        runs/top-route-2.rst
+                static in both modes, and its paths were the top's  functional mode; the flow leaves it free so
+                only setup misses.                                  that scan-input hold is repaired.
+C6    low       Length 0 and short packets met three rules for the  One rule: lines are counted over the bytes    ``+test=directed``
+                number of host lines that disagree.                 carried within the length, and none for no
+                                                                    byte.
+C7    low       The top's IR estimate left out the spine's own      Open. The static drop is measured from the    static IR-drop runs (not run)
+                power, halving the margin shown.                    workload's power.
+C8    none      The write merge as built was worked through at      None.                                         ``+test=stalls``,
+                full rate with stalls and four-entry completion                                                   ``+test=workload``
+                holds; no fault was found.
 ====  ========  ==================================================  ============================================  ==================================
