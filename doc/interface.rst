@@ -424,9 +424,10 @@ APB, core state       ``apb_slverr``                              ``apb_ready`` 
 
 Each reset reaches the port logic through a two-stage synchronizer.
 ``in_ready``, ``desc_ready``, ``hw_valid`` and ``cpl_valid`` are 0 after the
-third ``clk`` edge with ``rst_n`` low, and ``apb_ready`` after the third
-``pclk`` edge with ``presetn`` low. A transfer in the two cycles before is
-lost in the reset.
+third ``clk`` edge with ``rst_n`` low, or the fourth where ``rst_n`` falls
+inside the setup window of the first, and ``apb_ready`` likewise after the
+third or fourth ``pclk`` edge with ``presetn`` low. Up to four transfers taken
+after the reset is asserted are lost in it.
 
 After ``rst_n`` rises, ``in_ready`` and ``desc_ready`` stay 0 for at least 256
 ``clk`` cycles, through the sweeps, and rise within 300, so a beat or

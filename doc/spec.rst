@@ -123,14 +123,14 @@ takes the next post.
 
 The first host line of a placed packet lies at page address + (start stride <<
 log2 stride). Byte j of the packet is written at byte offset headroom + j from
-that line. The packet takes ceil((headroom + length) / 64) lines at consecutive
-line addresses, and ``hw_be`` marks the packet bytes of each line. Headroom
-bytes and filler are not written. Bytes beyond the length field are never
-written. A line that would hold only such bytes is not sent, and the byte
-enables of the last line stop at the length. A line is sent only if it holds
-an enabled byte. A packet that ends short of its length writes only the bytes
-it carried. An abort closes the packet without bytes of its own, so its line
-carries only the bytes left over from the previous beat within the length.
+that line. The bytes that count are those the packet carried, up to its length
+field (E bytes). The packet takes ceil((headroom + E) / 64) lines at
+consecutive line addresses, and none when E is 0, and ``hw_be`` marks exactly
+those bytes in each line. Headroom bytes, filler and bytes beyond the length
+field are never written. A packet that ends short of its length therefore
+writes only the bytes it carried. An abort closes the packet without bytes of
+its own, so its line carries only the bytes left over from the previous beat
+within the length.
 
 2.5 Length errors
 -----------------
@@ -196,9 +196,9 @@ at headroom 0 for every length, and back-to-back 64-byte packets to one queue
 then run at one per cycle. When the headroom plus the bytes of the end beat
 exceed 64, the packet has one line more than it has beats. The tail line then
 takes a cycle of its own, for which the whole slice pipeline holds and the
-slice's ``in_ready`` falls for one cycle. The hold is taken whenever the
-enabled bytes of a closing beat pass the line end, whether the packet was
-placed or dropped. The packet runs at one line per cycle, the rate of the
+slice's ``in_ready`` falls for one cycle. The hold is taken whenever the lines
+counted in section 2.4 outnumber the beats, and a dropped packet is counted in
+the same way although none of its lines is sent. The packet runs at one line per cycle, the rate of the
 single 512-bit host port. Back-to-back 64-byte packets at headroom 2 run
 at one packet every two cycles. The ingress and the host port are shared by
 the four slices, so the block as a whole carries at most one beat in and one
