@@ -8,6 +8,8 @@ module rqp_cfg (
     input  wire         advance,
     input  wire         handed,
     input  wire [2:0]   outstanding,
+    input  wire         completion_taken,
+    input  wire [2:0]   completions_outstanding,
     input  wire         p6_first,
     input  wire         p6_close,
     input  wire         p6_cfg,
@@ -37,6 +39,7 @@ module rqp_cfg (
     reg  [31:0]  length_errors;
     reg          pending;
     reg  [2:0]   ahead;
+    reg  [2:0]   completions_ahead;
     reg          fresh;
     reg  [31:0]  response_data;
     reg          response_error;
@@ -102,9 +105,11 @@ module rqp_cfg (
                        32'd0;
     assign read_error = p6_refused || (p6_command[2:1] == 2'b11);
 
-    // A response waits until every earlier host write has been handed over.
+    // A response waits until every earlier host write has been handed over and
+    // every earlier completion has been taken. A flush answer therefore also
+    // waits for the completion that it sends.
     assign create = advance && p6_cfg;
-    assign due = pending && !fresh && (ahead == 3'd0);
+    assign due = pending && !fresh && (ahead == 3'd0) && (completions_ahead == 3'd0);
 
     always @(posedge clk) begin
         if (create) begin
@@ -118,6 +123,14 @@ module rqp_cfg (
             ahead <= outstanding;
         end else if (handed && (ahead != 3'd0)) begin
             ahead <= ahead - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fresh) begin
+            completions_ahead <= completions_outstanding;
+        end else if (completion_taken && (completions_ahead != 3'd0)) begin
+            completions_ahead <= completions_ahead - 3'd1;
         end
     end
 

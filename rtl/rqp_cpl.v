@@ -42,6 +42,8 @@ module rqp_cpl (
     output reg  [9:0]   cpl_queue,
     output reg  [2:0]   cpl_count,
     output reg  [127:0] cpl_data,
+    output reg          completion_taken,
+    output wire [2:0]   completions_outstanding,
     output wire         stall
 );
 
@@ -275,5 +277,16 @@ module rqp_cpl (
     end
 
     assign stall = (count + {2'd0, creatable}) >= DEPTH;
+
+    // Completions not yet taken by the top
+    assign completions_outstanding = count + {2'd0, cpl_valid};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            completion_taken <= 1'b0;
+        end else begin
+            completion_taken <= cpl_valid && cpl_ready;
+        end
+    end
 
 endmodule

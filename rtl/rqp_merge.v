@@ -90,6 +90,10 @@ module rqp_merge (
     reg  [2:0]   response_tag;
     reg  [31:0]  response_data;
     reg          response_error;
+    reg          cpl_departed;
+    reg  [1:0]   cpl_departed_slice;
+    reg  [2:0]   cpl_held [0:3];
+    reg  [2:0]   response_completions;
 
     wire [3:0]   cpl_eligible;
     wire [140:0] cpl_head [0:3];
@@ -104,6 +108,10 @@ module rqp_merge (
     wire         cpl_skid_clk;
     wire         response_departed;
     wire [1:0]   response_source;
+    wire [3:0]   cpl_handover;
+    wire [3:0]   completion_departed;
+    wire [2:0]   cpl_held_next [0:3];
+    wire         response_completion_departed;
 
     genvar i;
 
@@ -439,13 +447,46 @@ module rqp_merge (
         end
     end
 
-    // Command responses held behind their writes
+    // Completions held per slice
+    // Counted like the writes, from a registered copy of the cpl_* handshake.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            cpl_departed <= 1'b0;
+        end else begin
+            cpl_departed <= cpl_valid && cpl_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        cpl_departed_slice <= cpl_queue[9:8];
+    end
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : gen_cpl_held
+            assign cpl_handover[i] = slice_cpl_valid[i] && slice_cpl_ready[i];
+            assign completion_departed[i] = cpl_departed && (cpl_departed_slice == i);
+            assign cpl_held_next[i] = cpl_held[i] + {2'd0, cpl_handover[i]} - {2'd0, completion_departed[i]};
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    cpl_held[i] <= 3'd0;
+                end else begin
+                    cpl_held[i] <= cpl_held_next[i];
+                end
+            end
+        end
+    endgenerate
+
+    // Command responses held behind their writes and completions
+    // The slice answers only after its earlier completions have been taken, so
+    // they are all counted here when the answer arrives.
     assign response_source = slice_cfg_rvalid[1] ? 2'd1 :
                              slice_cfg_rvalid[2] ? 2'd2 :
                              slice_cfg_rvalid[3] ? 2'd3 :
                              2'd0;
     assign response_departed = write_departed[response_slice];
-    assign cfg_response_valid = response_valid && (response_tag == 3'd0);
+    assign response_completion_departed = completion_departed[response_slice];
+    assign cfg_response_valid = response_valid && (response_tag == 3'd0) && (response_completions == 3'd0);
     assign cfg_response_data = response_data;
     assign cfg_response_error = response_error;
 
@@ -467,6 +508,14 @@ module rqp_merge (
             response_error <= slice_cfg_rerr[response_source];
         end else if (response_departed && (response_tag != 3'd0)) begin
             response_tag <= response_tag - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|slice_cfg_rvalid) begin
+            response_completions <= cpl_held_next[response_source];
+        end else if (response_completion_departed && (response_completions != 3'd0)) begin
+            response_completions <= response_completions - 3'd1;
         end
     end
 
