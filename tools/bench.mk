@@ -14,7 +14,8 @@ $(BENCH_BUILD)/files.f: design.json
 
 .PHONY: bench bench-4state
 
-# Two-state runs, built as the sign-off command builds the bench
+# Two-state runs, built as the sign-off command builds the bench. The
+# simulator prints its own report after the bench's last line.
 bench: $(BENCH_BUILD)/files.f
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module rqp_tb -Mdir $(BENCH_BUILD)/obj -f $< > $(BENCH_BUILD)/build.log 2>&1 \
@@ -22,7 +23,7 @@ bench: $(BENCH_BUILD)/files.f
 	for test in $(BENCH_TESTS); do \
 	    name=$${test%%:*}; seed=$${test#*:}; [ "$$seed" = "$$test" ] && seed=1; \
 	    $(BENCH_BUILD)/obj/Vrqp_tb +test=$$name +seed=$$seed +period_ns=1 > $(BENCH_BUILD)/$$name.$$seed.log 2>&1; \
-	    tail -1 $(BENCH_BUILD)/$$name.$$seed.log | grep -q '^BENCH PASS' \
+	    grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$name.$$seed.log | tail -1 | grep -q '^BENCH PASS' \
 	        || { echo "FAIL $$name seed $$seed"; tail -5 $(BENCH_BUILD)/$$name.$$seed.log; exit 1; }; \
 	    echo "PASS $$name seed $$seed"; \
 	done
