@@ -121,8 +121,8 @@ The slice boundary follows the rules below.
 * A beat without start, or an abort, while no packet is open in the slice is
   ignored.
 * Each ``cfg_valid`` gets one ``cfg_rvalid``, with no ready. It comes only
-  after all host writes that entered the slice before the slot have been
-  handed to the top.
+  after all host writes that entered the slice before the slot, and every
+  completion that the slice created before it, have been handed to the top.
 * ``cpl_valid`` rises only after all host writes of the packets in the
   completion have been handed to the top. The slice holds up to four
   completions besides the one at ``cpl_*``, and freezes when they are full.
@@ -277,9 +277,9 @@ ID and STATUS are served in the ``pclk`` domain without waiting for the core.
 All other registers are core state. An access to core state is passed to the
 core and, for a slice register or command, to the slice as a configuration
 slot. It completes after the slice's response and after all earlier host
-writes of that slice have left at ``hw_*``. Its latency is some tens of
-``pclk`` cycles, and it grows without bound while ``hw_ready`` holds those
-writes.
+writes and completions of that slice have left at ``hw_*`` and ``cpl_*``. Its
+latency is some tens of ``pclk`` cycles, and it grows without bound while
+``hw_ready`` or ``cpl_ready`` holds them.
 
 An access ends with ``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect in the
 cases below.
@@ -382,8 +382,8 @@ INIT and descriptors of the queue   Descriptors accepted before the setup phase 
 INIT of an enabled queue            ``apb_slverr``, and nothing changes.
 FLUSH and a filling batch           Ordered by the configuration slot. The completion holds the records of
                                     packets ahead of it, and packets behind it start a new batch. An empty
-                                    batch sends no completion. The APB access may end before the completion
-                                    leaves ``cpl_*``.
+                                    batch sends no completion. The APB access ends only after that
+                                    completion has left ``cpl_*``.
 Completion and its host writes      The completion is first presented in a cycle after the last write of its
                                     packets was accepted.
 Back-to-back packets, one queue     Each packet sees the cursor left by the one before it, as if handled one

@@ -179,8 +179,9 @@ the old context and packets behind it the new one.
 
 A queue is initialized only while disabled. Initialization clears the page
 row through the descriptor path and then the cursor and completion rows. It
-completes only after all earlier host writes of that slice have left at
-``hw_*``, so no write to a page of the old setup can follow it.
+completes only after all earlier host writes and completions of that slice
+have left at ``hw_*`` and ``cpl_*``, so no write to a page of the old setup and
+no record naming one can follow it.
 
 Each slice counts PACKETS, DROP_DISABLED, DROP_NO_PAGE, DROP_TOO_LARGE and
 LENGTH_ERRORS in 32-bit counters that wrap. The ingress counts malformed beats
@@ -365,7 +366,7 @@ Start beat in open packet   one ingress bubble for the abort sent to the open pa
 ``hw_ready`` low            output register holds, pair grants fall as their entries fill
 Completion waiting          held in its slice until its writes have been handed over, then in the top
                             until they have left ``hw_*``
-Configuration response      held until the earlier writes of its slice have left ``hw_*``
+Configuration response      held until the earlier writes and completions of its slice have left
 Target slice not ready      ingress holds the beat, later beats wait behind it
 Sweep after core reset      ``in_ready`` and ``desc_ready`` low
 ==========================  ==============================================================================
