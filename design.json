@@ -71,7 +71,8 @@
       "+test=stalls +seed=3",
       "+test=reset +seed=4",
       "+test=reset +seed=5 +verilator+rand+reset+2",
-      "+test=review"
+      "+test=review",
+      "+test=corners +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

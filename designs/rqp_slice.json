@@ -54,7 +54,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset +seed=5 +verilator+rand+reset+2",
+      "+test=review",
+      "+test=corners +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

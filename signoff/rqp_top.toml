@@ -70,3 +70,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan cells after the floorplan and the chains are stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+[[coverage.exclude]]
+module = "rqp_apb_sequencer"
+text   = ["default: begin"]
+reason = "the state register resets to the idle state and is only loaded with the five named states, so codes 5 to 7 never occur"

@@ -137,7 +137,7 @@ module rqp_tb;
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random64());
     // A slightly long pclk lets the two clocks slide through every phase
-    if (test_name == "reset" || test_name == "random" || test_name == "stalls")
+    if (test_name == "reset" || test_name == "random" || test_name == "stalls" || test_name == "corners")
       pclk_period_ns = 10.06;
     fork
       forever begin
@@ -2675,6 +2675,192 @@ module rqp_tb;
   endtask
 
   // ===========================================================================
+  // Corner cases
+  // ===========================================================================
+
+  // Descriptor FIFO full while refills starve
+  task automatic corner_descriptor_burst();
+    int posted [16];
+    int busy [8];
+    for (int i = 0; i < 8; i++) begin
+      busy[i] = 96 + 32 * i;
+      open_queue(busy[i], 6, 1024, 0);
+    end
+    for (int i = 0; i < 16; i++) begin
+      posted[i] = 131 + 5 * i;
+      configure(posted[i], 6, 2, 0, 1);
+    end
+    wait_settled();
+
+    // Every descriptor offered back to back, two pages a queue, while start
+    // beats of bank 0 read a new row in every cycle
+    for (int i = 0; i < 16; i++)
+      post_pages(posted[i], 2);
+    for (int round = 0; round < 24; round++)
+      for (int i = 0; i < 8; i++)
+        send(busy[i], 1);
+    wait_sent();
+    wait_settled();
+
+    // Both pages of each queue exactly once
+    for (int i = 0; i < 16; i++) begin
+      send(posted[i], 64);
+      send(posted[i], 64);
+      send(posted[i], 64);
+      send(posted[i], 64);
+      send(posted[i], 64, 0);
+    end
+    wait_sent();
+    drain();
+    for (int i = 0; i < 16; i++)
+      check_cursor(posted[i]);
+  endtask
+
+  // Entry registers of every bank after a core reset
+  task automatic corner_entry_after_reset();
+    int queues [4];
+    for (int b = 0; b < 4; b++) begin
+      queues[b] = 740 + b;
+      open_queue(queues[b], 6, 16, 0);
+    end
+    wait_settled();
+    for (int b = 0; b < 4; b++) begin
+      send(queues[b], 64);
+      send(queues[b], 100);
+    end
+    drain();
+
+    // The swept rows hold no page, so each packet is dropped
+    pulse_core_reset(100.0);
+    recover_core();
+    for (int b = 0; b < 4; b++)
+      configure(queues[b], 6, 16, 0, 1);
+    wait_cycles(40);
+    for (int b = 0; b < 4; b++)
+      send(queues[b], 64, 0);
+    drain();
+    for (int b = 0; b < 4; b++) begin
+      check_cursor(queues[b]);
+      post_pages(queues[b], 1);
+    end
+    wait_settled();
+    for (int b = 0; b < 4; b++)
+      send(queues[b], 64);
+    drain();
+    for (int b = 0; b < 4; b++)
+      check_cursor(queues[b]);
+  endtask
+
+  // Accesses in the first cycles after each reset, at every phase of pclk
+  task automatic corner_apb_after_resets();
+    configure(301, 9, 12, 5, 0);
+    for (int phase = 0; phase < 10; phase++) begin
+      rst_n = 1'b0;
+      #(100.0);
+      @(posedge pclk);
+      #(0.3 + 0.97 * phase);
+      rst_n = 1'b1;
+      register_access(context_address(301), 0, 32'd0, CHECK_EXACT);
+      read_register(16'h0000);
+      recover_core();
+      configure(301, 9, 12 + phase, 5, 0);
+
+      presetn = 1'b0;
+      #(100.0);
+      @(posedge pclk);
+      #(0.3 + 0.97 * phase);
+      presetn = 1'b1;
+      read_register(context_address(301));
+      read_register(16'h0004);
+    end
+  endtask
+
+  // Core reset while completions wait at cpl_*
+  task automatic corner_reset_held_completions();
+    int queues [4];
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        queues[k] = 256 * k + 90 + round;
+        open_queue(queues[k], 6, 64, k);
+      end
+      wait_settled();
+      cpl_mode = READY_LOW;
+      hw_mode = round == 1 ? READY_TOGGLE : READY_ALWAYS;
+      for (int i = 0; i < 40; i++)
+        send(queues[i % 4], 1 + 50 * (i % 3));
+      wait_sent();
+      wait_cycles(60 + 7 * round);
+      pulse_core_reset(100.0);
+      cpl_mode = READY_ALWAYS;
+      hw_mode = READY_ALWAYS;
+      recover_core();
+      wait_cycles(200);
+      drain();
+    end
+  endtask
+
+  // Configuration responses behind writes still inside the slice. The packet
+  // sizes span the writes that the top can hold, so that some are left in the
+  // slice's skid when the slot reaches it, and the short burst of hw_ready
+  // lets out only part of them.
+  task automatic corner_response_behind_writes();
+    int queues [4];
+    for (int k = 0; k < 4; k++) begin
+      queues[k] = 256 * k + 120;
+      open_queue(queues[k], 6, 64, 0);
+      configure(queues[k] + 1, 6, 4, 0, 0);
+    end
+    wait_settled();
+    for (int k = 0; k < 4; k++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        hw_mode = READY_LOW;
+        send(queues[k], 64 * (4 + (4 * k + kind) % 6) - 3 * kind);
+        wait_sent();
+        wait_cycles(10);
+        fork
+          case (kind)
+            0: check_cursor(queues[k]);
+            1: read_register(counter_address(k, 0));
+            2: initialize(queues[k] + 1);
+            default: flush(queues[k]);
+          endcase
+          begin
+            wait_cycles(200);
+            hw_mode = READY_ALWAYS;
+            wait_cycles(3 + (4 * k + kind) % 6);
+            hw_mode = READY_LOW;
+            wait_cycles(200);
+            hw_mode = READY_ALWAYS;
+          end
+        join
+        drain();
+      end
+    end
+  endtask
+
+  // DROP_DISABLED of one slice past bit 14
+  task automatic corner_long_counter();
+    int queue;
+    queue = 256 + 140;
+    configure(queue, 6, 4, 0, 0);
+    read_register(counter_address(1, 1));
+    repeat (16400)
+      send(queue, 1, 0);
+    wait_sent(40000);
+    drain();
+    read_register(counter_address(1, 1));
+  endtask
+
+  task automatic test_corners();
+    corner_descriptor_burst();
+    corner_entry_after_reset();
+    corner_apb_after_resets();
+    corner_reset_held_completions();
+    corner_response_behind_writes();
+    corner_long_counter();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2693,6 +2879,7 @@ module rqp_tb;
       "stalls":   test_stalls();
       "reset":    test_reset();
       "review":   test_review();
+      "corners":  test_corners();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
