@@ -8,8 +8,13 @@
 create_clock -name clk  -period 1000  [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# scan_en stays free here, so that the flow also repairs hold on the shift
-# paths that share the scan multiplexers with functional ones.
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Sign-off sets scan_enable and holds scan_en low, as it is outside test. The
+# flow leaves it unset and scan_en free, so that hold is also repaired on the
+# shift paths that share the scan multiplexers with functional ones.
+if {[info exists ::scan_enable]} { set_case_analysis $::scan_enable [get_ports scan_en] }
 
 source constraints/rqp_top_common.sdc
 

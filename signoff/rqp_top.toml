@@ -11,6 +11,7 @@ gds   = "build/rqp_top/flow/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/rqp_top_func.sdc"]
+vars = { scan_enable = "0" }
 
 [[mode]]
 name = "shift"

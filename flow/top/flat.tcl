@@ -26,7 +26,9 @@ link_design $design
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# Functional mode as sign-off reads it, scan_en held low
 set ::clock_tree_built 1
+set ::scan_enable 0
 read_sdc $sdc_func
 
 read_spef $build/final.spef
@@ -38,7 +40,8 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # Slack by slice
 # ------------------------------------------------------------------
 # Setup is judged at the slow corner and hold at the fast one. Each slice's
-# figures split into paths that cross its pins and paths inside it.
+# figures split into paths that cross its pins and paths that start and end
+# on its own cells.
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 
 proc worst {check args} {
@@ -50,9 +53,9 @@ proc worst {check args} {
 }
 
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    set ends   [get_pins -quiet -hierarchical -filter "direction == input" $slice/*/D]
+    set cells  [get_cells $slice/*]
     set across [worst $check -through [get_pins $slice/*]]
-    set inside [worst $check -to $ends]
+    set inside [worst $check -from $cells -to $cells]
     puts [format "flat %s %s %s: %s ps across its pins, %s ps inside" $corner $check $slice $across $inside]
 }
 

@@ -13,7 +13,7 @@ import klayout.db as db
 # ------------------------------------------------------------------
 def_file, gds_file = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
-slice_lef = os.environ["SLICE_LEF"]
+slice_lef = os.path.abspath(os.environ["SLICE_LEF"])
 slice_gds = os.environ["SLICE_GDS"]
 top_name = "rqp_top"
 slice_name = "rqp_slice"
@@ -38,7 +38,9 @@ black_boxes = re.compile(r"fake(ram|regfile)_.*")
 # Read the DEF
 # ------------------------------------------------------------------
 # The LEFs are given with full paths, because the technology file names
-# them relative to the DEF's folder.
+# them relative to the DEF's folder. Without its LEF the slice becomes an
+# empty cell without a size, and the mirrored copies land one slice height
+# below the die.
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
@@ -98,6 +100,21 @@ if not slices or slices[0].is_empty():
 else:
     box = slices[0].dbbox()
     print(f"slice cell: {box.width():.3f} x {box.height():.3f} um, {slices[0].child_instances()} instances")
+
+# Every instance of the top must lie inside the die of the DEF.
+with open(def_file) as lines:
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            def_units = float(line.split()[3])
+        if line.startswith("DIEAREA"):
+            corners = [float(value) / def_units for value in re.findall(r"-?\d+", line)]
+            break
+die = db.DBox(*corners[:4])
+outside = [inst for inst in merged.top_cell().each_inst()
+           if not inst.dbbox().empty() and not inst.dbbox().inside(die)]
+for inst in outside[:10]:
+    print(f"error: {merged.cell(inst.cell_index).name} at {inst.dbbox()} lies outside the die {die}")
+errors += len(outside)
 
 vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
 print(f"cells: {merged.cells()}, via cells: {vias}")

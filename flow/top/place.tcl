@@ -26,6 +26,11 @@ foreach line [split $unconstrained "\n"] {
     puts "bounded only by a maximum delay: $pin"
 }
 
+# Router settings for the repair steps, where the make rules give them
+if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} {
+    source $::env(FLOW_REPAIR_SETTINGS)
+}
+
 # Repair may size and buffer, but never brings back a flop without a scan twin.
 set_dont_use [concat $dont_use_cells SDFL*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,11 +59,44 @@ foreach k {0 1 2 3} {
 }
 
 # ------------------------------------------------------------------
+# Density around the page SRAMs
+# ------------------------------------------------------------------
+set column_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getBBox] : [continue]}
+}]
+set column_west  [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box xMin}]] / double($dbu)}]
+set column_east  [expr {[tcl::mathfunc::max {*}[lmap box $column_boxes {$box xMax}]] / double($dbu)}]
+set column_south [expr {[tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]] / double($dbu)}]
+set column_north [expr {[tcl::mathfunc::max {*}[lmap box $column_boxes {$box yMax}]] / double($dbu)}]
+set core         [$block getCoreArea]
+set core_south   [expr {[$core yMin] / double($dbu)}]
+set core_north   [expr {[$core yMax] / double($dbu)}]
+
+set density_blockages [list \
+    [create_blockage -max_density $strip_density \
+        -region [list $column_west $core_south $column_east [expr {$column_south - $sram_halo}]]] \
+    [create_blockage -max_density $strip_density \
+        -region [list $column_west [expr {$column_north + $sram_halo}] $column_east $core_north]] \
+    [create_blockage -max_density $flank_density \
+        -region [list [expr {$column_west - $flank_width}] $column_south $column_west $column_north]] \
+    [create_blockage -max_density $flank_density \
+        -region [list $column_east $column_south [expr {$column_east + $flank_width}] $column_north]]]
+puts [format "column %.1f to %.1f um by %.1f to %.1f um: strips at %d%%, flanks of %.1f um at %d%%" \
+    $column_west $column_east $column_south $column_north $strip_density $flank_width $flank_density]
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 # The slices are timed by their own Liberty views, so the spine's paths into
 # and out of them weigh in the placement.
 global_placement -timing_driven -density $place_density
+
+# The density blockages steer global placement only. Taps stand under them,
+# which legalization and its checks refuse, so they go once the cells are
+# spread.
+foreach blockage $density_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ------------------------------------------------------------------
 # Top chains
@@ -159,7 +197,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 5 > $build/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -violators
 
-# Buffer tree of scan_en, counted level by level from the port
+# Buffer tree of scan_en, counted level by level from the port, with the
+# inverter pairs that setup repair builds
 set level 0
 set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets]} {
@@ -171,12 +210,13 @@ while {[llength $nets]} {
         incr pins [llength $loads]
         set widest [expr {max($widest, [llength $loads])}]
         foreach iterm $loads {
-            if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]] ||
+                [string match {INV*} [[[$iterm getInst] getMaster] getName]]} {
                 lappend next [[[$iterm getInst] findITerm Y] getNet]
             }
         }
     }
-    puts [format "scan_en tree level %d: %d nets, %d loads, at most %d on a net, %d buffers below" \
+    puts [format "scan_en tree level %d: %d nets, %d loads, at most %d on a net, %d buffers or inverters below" \
         $level [llength $nets] $pins $widest [llength $next]]
     set nets $next
     incr level

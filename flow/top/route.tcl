@@ -11,6 +11,11 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Router settings for the repair steps, where the make rules give them
+if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} {
+    source $::env(FLOW_REPAIR_SETTINGS)
+}
+
 set_dont_use [concat $dont_use_cells SDFL*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,22 +30,29 @@ global_route -verbose -congestion_report_file $build/route_congestion.rpt
 # ------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------
+# Setup is repaired with scan_en held low and hold with it free, as after the
+# clock tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design
+
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
-
-repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold  -hold_margin  $hold_margin
 
 detailed_placement
 global_route -end_incremental
 
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $build/global_paths.rpt
+write_db $build/global.odb
 
 # ------------------------------------------------------------------
 # Detailed route
@@ -50,6 +62,9 @@ detailed_route -output_drc $build/route_drc.rpt
 # ------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------
+# scan_en stays held low for setup and hold together, which this repair does
+# in one call. The scan inputs keep their hold checks with it held, so only
+# its own port paths, which sign-off never times, go unrepaired.
 set_extraction_rules_file $rules_file
 repair_routed_timing \
     -setup_margin $setup_margin \
@@ -84,6 +99,7 @@ write_verilog -remove_cells $filler_cells $build/final.v
 extract_parasitics -for_timing -ext_model_file $rules_file
 write_spef $build/final.spef
 
+# Functional timing as sign-off reads it, scan_en held low
 foreach corner {slow fast} {
     puts "corner $corner"
     puts [format "mean register arrival %s %.1f ps" $corner [mean_clock_arrival clk $corner]]
@@ -99,4 +115,9 @@ report_worst_slack -min
 report_tns
 report_tns -min
 report_design_area
+
+# Hold and limits with scan_en free, its port paths and tree included
+unset_case_analysis [get_ports scan_en]
+puts -nonewline "scan_en free: "
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

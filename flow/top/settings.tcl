@@ -113,6 +113,13 @@ set sram_power     0.005
 # ------------------------------------------------------------------
 set place_density  0.60
 
+# The strips above and below the page SRAM column carry the spine's west-east
+# wires on M2 and M4, which cell pins would take, and the column's flanks feed
+# them. Both are held to densities (in percent) under the spine's.
+set strip_density  20
+set flank_density  40
+set flank_width    15.0
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
