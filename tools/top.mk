@@ -12,10 +12,15 @@ SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/rqp_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/rqp_slice_fast.lib
 SLICE_GDS      ?= $(SLICE_FLOW)/final.gds
 
+# laypnr's repair buffers nets into and over the slices against crosstalk
+# unless this turns it off.
+TOP_REPAIR_SETTINGS := tools/hooks/top_repair.tcl
+
 TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
                   FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) \
                   SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) \
-                  SLICE_FAST_LIB=$(SLICE_FAST_LIB)
+                  SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+                  FLOW_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS)
 
 # The slice's own rules make its views.
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
@@ -47,20 +52,20 @@ $(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb flow/top/scan_swap.tcl
 	grep -E '^scan swap' $(@D)/scan.log
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
-$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb flow/top/place.tcl $(TOP_SDC)
+$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
-	grep -E '^(worst slack|tns|Design area|placed:|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl $(TOP_SDC)
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
-	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|mean)|RSZ-0032' $(@D)/cts.log
+	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
 
-$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb flow/top/route.tcl
+$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb flow/top/route.tcl $(TOP_REPAIR_SETTINGS)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
-	grep -E '^(worst slack|tns|wiring faults|Design area)|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
+	grep -E '^(worst slack|tns|wiring faults|Design area|scan_en free)|RSZ-0038|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
 
 # KLayout merges the routed DEF with the cells' and the slice's layouts.
 $(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) flow/top/gds.py
