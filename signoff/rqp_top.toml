@@ -29,10 +29,12 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/macros/fakeregfile_128x64.v"]
 
-# The slice's views come from its own layout once it is routed; until then it
-# stands in the top's netlist as a black box with its RTL's ports.
+# The slice's own routed layout and its views, one Liberty a corner
 [[macro]]
 name = "rqp_slice"
+lef  = "build/rqp_slice/views/rqp_slice.lef"
+gds  = "build/rqp_slice/flow/final.gds"
+lib  = { slow = "build/rqp_slice/views/rqp_slice_slow.lib", fast = "build/rqp_slice/views/rqp_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -76,3 +78,39 @@ reason = "flops become scan cells after the floorplan and the chains are stitche
 module = "rqp_apb_sequencer"
 text   = ["default: begin"]
 reason = "the state register resets to the idle state and is only loaded with the five named states, so codes 5 to 7 never occur"
+
+# Static drop is fed at the bumps over the M9 straps, one 16 um bump a strap
+# every 40.5 um, as the power grid script places them.
+[power]
+sources.VDD = [
+    ["M9", 296.700,  20.250], ["M9", 296.700,  60.750], ["M9", 296.700, 101.250], ["M9", 296.700, 141.750],
+    ["M9", 296.700, 182.250], ["M9", 296.700, 222.750], ["M9", 296.700, 263.250], ["M9", 256.200,  20.250],
+    ["M9", 256.200,  60.750], ["M9", 256.200, 101.250], ["M9", 256.200, 141.750], ["M9", 256.200, 182.250],
+    ["M9", 256.200, 222.750], ["M9", 256.200, 263.250], ["M9", 215.700,  20.250], ["M9", 215.700,  60.750],
+    ["M9", 215.700, 101.250], ["M9", 215.700, 141.750], ["M9", 215.700, 182.250], ["M9", 215.700, 222.750],
+    ["M9", 215.700, 263.250], ["M9", 175.200,  20.250], ["M9", 175.200,  60.750], ["M9", 175.200, 101.250],
+    ["M9", 175.200, 141.750], ["M9", 175.200, 182.250], ["M9", 175.200, 222.750], ["M9", 175.200, 263.250],
+    ["M9", 134.700,  20.250], ["M9", 134.700,  60.750], ["M9", 134.700, 101.250], ["M9", 134.700, 141.750],
+    ["M9", 134.700, 182.250], ["M9", 134.700, 222.750], ["M9", 134.700, 263.250], ["M9",  94.200,  20.250],
+    ["M9",  94.200,  60.750], ["M9",  94.200, 101.250], ["M9",  94.200, 141.750], ["M9",  94.200, 182.250],
+    ["M9",  94.200, 222.750], ["M9",  94.200, 263.250], ["M9",  53.700,  20.250], ["M9",  53.700,  60.750],
+    ["M9",  53.700, 101.250], ["M9",  53.700, 141.750], ["M9",  53.700, 182.250], ["M9",  53.700, 222.750],
+    ["M9",  53.700, 263.250], ["M9",  13.200,  20.250], ["M9",  13.200,  60.750], ["M9",  13.200, 101.250],
+    ["M9",  13.200, 141.750], ["M9",  13.200, 182.250], ["M9",  13.200, 222.750], ["M9",  13.200, 263.250]
+]
+sources.VSS = [
+    ["M9", 293.500,  20.250], ["M9", 293.500,  60.750], ["M9", 293.500, 101.250], ["M9", 293.500, 141.750],
+    ["M9", 293.500, 182.250], ["M9", 293.500, 222.750], ["M9", 293.500, 263.250], ["M9", 253.000,  20.250],
+    ["M9", 253.000,  60.750], ["M9", 253.000, 101.250], ["M9", 253.000, 141.750], ["M9", 253.000, 182.250],
+    ["M9", 253.000, 222.750], ["M9", 253.000, 263.250], ["M9", 212.500,  20.250], ["M9", 212.500,  60.750],
+    ["M9", 212.500, 101.250], ["M9", 212.500, 141.750], ["M9", 212.500, 182.250], ["M9", 212.500, 222.750],
+    ["M9", 212.500, 263.250], ["M9", 172.000,  20.250], ["M9", 172.000,  60.750], ["M9", 172.000, 101.250],
+    ["M9", 172.000, 141.750], ["M9", 172.000, 182.250], ["M9", 172.000, 222.750], ["M9", 172.000, 263.250],
+    ["M9", 131.500,  20.250], ["M9", 131.500,  60.750], ["M9", 131.500, 101.250], ["M9", 131.500, 141.750],
+    ["M9", 131.500, 182.250], ["M9", 131.500, 222.750], ["M9", 131.500, 263.250], ["M9",  91.000,  20.250],
+    ["M9",  91.000,  60.750], ["M9",  91.000, 101.250], ["M9",  91.000, 141.750], ["M9",  91.000, 182.250],
+    ["M9",  91.000, 222.750], ["M9",  91.000, 263.250], ["M9",  50.500,  20.250], ["M9",  50.500,  60.750],
+    ["M9",  50.500, 101.250], ["M9",  50.500, 141.750], ["M9",  50.500, 182.250], ["M9",  50.500, 222.750],
+    ["M9",  50.500, 263.250], ["M9",  10.000,  20.250], ["M9",  10.000,  60.750], ["M9",  10.000, 101.250],
+    ["M9",  10.000, 141.750], ["M9",  10.000, 182.250], ["M9",  10.000, 222.750], ["M9",  10.000, 263.250]
+]
