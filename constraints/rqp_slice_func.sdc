@@ -8,7 +8,12 @@
 set period 1000
 create_clock -name clk -period $period [get_ports clk]
 
-# scan_en stays free here, so that the flow also repairs hold on the shift
-# paths that share the scan multiplexers with functional ones.
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Sign-off sets scan_enable and holds scan_en low, as it is outside test. The
+# flow leaves it unset and scan_en free, so that hold is also repaired on the
+# shift paths that share the scan multiplexers with functional ones.
+if {[info exists ::scan_enable]} { set_case_analysis $::scan_enable [get_ports scan_en] }
 
 source constraints/rqp_slice_common.sdc

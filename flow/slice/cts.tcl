@@ -80,21 +80,47 @@ foreach net [serpentine $placed_leaves $leaf_band] {
 set half   [expr {([llength $flops] + 1) / 2}]
 set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
 
+# The scan ports have had buffers of their own since placement, so each chain
+# starts behind its input's buffer and ends at its output's.
+proc port_buffer {port} {
+    set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+    set buffer [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![string match {BUF*} [[$buffer getMaster] getName]]} {
+        error "$port has no port buffer"
+    }
+    return $buffer
+}
+
 set chain_index 0
 foreach chain $chains {
-    set source [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+    set source [[[port_buffer "scan_in\[$chain_index\]"] findITerm Y] getNet]
     foreach flop $chain {
         set input [$flop findITerm SI]
         $input disconnect
         $input connect $source
         set source [[$flop findITerm QN] getNet]
     }
-    set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
-    $scan_out disconnect
-    $scan_out connect $source
+    set input [[port_buffer "scan_out\[$chain_index\]"] findITerm A]
+    $input disconnect
+    $input connect $source
     puts "scan chain $chain_index: [llength $chain] flops over [dict size $leaves] leaves"
     incr chain_index
 }
+
+# Repair buffers that served scan inputs of the first chains drive nothing now.
+set unloaded 0
+foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr unloaded
+    }
+}
+puts "buffers left without load by the new chains: $unloaded removed"
 
 # ------------------------------------------------------------------
 # Constraints after the tree

@@ -87,6 +87,17 @@ foreach chain $chains {
 }
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Every input and output gets a buffer of its own, so that no port meets
+# logic directly. Both direction flags are given, because without them ports
+# that the constraints already describe can be left out. The chains are
+# stitched first, since they take the scan ports' nets as they stand.
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+puts "port buffers: [expr {[llength [$block getInsts]] - $cells_before}] added"
+
+# ------------------------------------------------------------------
 # Design and setup repair
 # ------------------------------------------------------------------
 estimate_parasitics -placement
