@@ -59,7 +59,7 @@ $(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb flow/slice/scan_swap.tcl
 $(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb flow/slice/place.tcl $(SLICE_SDC)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/place.log flow/slice/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
-	grep -E '^(worst slack|tns|Design area|scan chain)|GRT-9038|GRT-9011' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area|scan chain|port buffers)|GRT-9038|GRT-9011' $(@D)/place.log
 
 $(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb flow/slice/cts.tcl flow/slice/settings.tcl $(SLICE_SDC)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/cts.log flow/slice/cts.tcl > /dev/null
