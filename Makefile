@@ -92,6 +92,22 @@ ci: ci-flow early-slice early-top
 	signoff run signoff/rqp_slice.toml -j 6 --only lock,design,bench,mutants --out build/ci/slice
 	signoff run signoff/rqp_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/top
 
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# Every level from its sources to GDS, then the sign-off command on the slice
+# and on the top, then the project's own checks. Outside CI.
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: signoff-slice signoff-top
+	$(MAKE) own-checks check-flat-timing check-ir-sum
+
+signoff-slice: views-slice gds final picture
+	signoff run signoff/rqp_slice.toml -j 6 --out build/signoff/rqp_slice
+
+signoff-top: signoff-slice gds-top flat-top picture-top
+	signoff run signoff/rqp_top.toml -j 6 --out build/signoff/rqp_top
+
 clean-flow:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)/synth
 
