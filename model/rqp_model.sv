@@ -62,6 +62,7 @@ package rqp_model_pkg;
     int           packet2;
     int           packet3;
     int           trigger;
+    int           slice_sequence;
   } completion_t;
 
   typedef struct packed {
@@ -293,6 +294,8 @@ package rqp_model_pkg;
     completion_t  expected_completions [QUEUES][$];
     int           slice_generated [4];
     bit           slice_unseen [4][int];
+    int           slice_completions [4];
+    bit           slice_completions_unseen [4][int];
 
     // Packets in acceptance order
     packet_info_t packets [$];
@@ -346,6 +349,7 @@ package rqp_model_pkg;
         for (int c = 0; c < 5; c++)
           counters[s][c] = 0;
         slice_unseen[s].delete();
+        slice_completions_unseen[s].delete();
       end
       ingress_drops = 0;
       pending_changes.delete();
@@ -627,6 +631,8 @@ package rqp_model_pkg;
 
     function void send_batch(int queue, int count, int trigger);
       completion_t completion;
+      int          slice;
+      slice = queue >> 8;
       completion = '0;
       completion.queue = queue[9:0];
       completion.count = count[2:0];
@@ -637,6 +643,9 @@ package rqp_model_pkg;
       completion.packet2 = count > 2 ? record_packets[queue][2] : -1;
       completion.packet3 = count > 3 ? record_packets[queue][3] : -1;
       completion.trigger = trigger;
+      completion.slice_sequence = slice_completions[slice];
+      slice_completions_unseen[slice][slice_completions[slice]] = 1'b1;
+      slice_completions[slice]++;
       expected_completions[queue].push_back(completion);
     endfunction
 
@@ -689,6 +698,21 @@ package rqp_model_pkg;
       if (slice_unseen[slice].first(sequence_number))
         return sequence_number;
       return slice_generated[slice];
+    endfunction
+
+    function void completion_seen(completion_t completion);
+      int slice;
+      slice = int'(completion.queue) >> 8;
+      if (slice_completions_unseen[slice].exists(completion.slice_sequence))
+        slice_completions_unseen[slice].delete(completion.slice_sequence);
+    endfunction
+
+    // Oldest completion of a slice not yet taken at cpl_*
+    function int slice_first_unseen_completion(int slice);
+      int sequence_number;
+      if (slice_completions_unseen[slice].first(sequence_number))
+        return sequence_number;
+      return slice_completions[slice];
     endfunction
 
     function bit packet_writes_done(int id, longint before_cycle);

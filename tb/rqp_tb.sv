@@ -293,6 +293,8 @@ module rqp_tb;
 
   // APB
   bit           apb_core_busy = 0;
+  longint       completion_left_cycle [QUEUES];
+  longint       last_answer_cycle = -1;
   int           apb_timeout = 4000;
   longint       last_apb_cycle = -1000;
 
@@ -608,6 +610,8 @@ module rqp_tb;
       return;
     end
     expected = model.expected_completions[queue].pop_front();
+    model.completion_seen(expected);
+    completion_left_cycle[queue] = cycle;
     if (cpl_count !== expected.count || cpl_data !== expected.data)
       fail($sformatf("completion of queue %0d: count %0d data %h, expected count %0d data %h",
                      queue, cpl_count, cpl_data, expected.count, expected.data));
@@ -1130,7 +1134,12 @@ module rqp_tb;
     int          slice;
     int          epoch;
     int          threshold;
+    int          completion_threshold;
     int          open_id;
+    int          writes_waiting_from;
+    int          completions_waiting_from;
+    bit          open_closed;
+    int          open_last_write;
     int          kind;
     int          index;
     longint      setup_cycle;
@@ -1171,6 +1180,9 @@ module rqp_tb;
       open_id = (slice >= 0 && model.open && (model.open_queue >> 8) == slice) ? model.open_id : -1;
       if (!expected_error)
         model.apply_access(address, write, wdata, cycle);
+
+      // A FLUSH counts its own completion, made at the setup phase
+      completion_threshold = slice >= 0 ? model.slice_completions[slice] : 0;
       apb_core_busy = kind >= REGISTER_INGRESS_DROPS;
     end
 
@@ -1198,6 +1210,13 @@ module rqp_tb;
         end
       end
       #0.001;
+
+      // Slice outputs still waiting when the answer was taken
+      last_answer_cycle = cycle;
+      writes_waiting_from = slice >= 0 ? model.slice_first_unseen(slice) : 0;
+      completions_waiting_from = slice >= 0 ? model.slice_first_unseen_completion(slice) : 0;
+      open_closed = open_id >= 0 ? model.packets[open_id].closed : 1'b1;
+      open_last_write = open_id >= 0 ? model.packets[open_id].last_slice_sequence : -1;
     end
     last_access_pclk_cycles = int'(pclk_cycle - setup_pclk);
     @(negedge pclk);
@@ -1239,17 +1258,22 @@ module rqp_tb;
       endcase
     end
 
-    // Answer after earlier slice writes
-    if (!slverr && slice >= 0) begin
+    // Answer after earlier writes and completions of the slice. A refused
+    // INIT passes the slice as a context read, so it waits like the others.
+    if (slice >= 0 && slverr === expected_error) begin
       if (open_id >= 0) begin
-        if (!model.packets[open_id].closed)
+        if (!open_closed)
           fail($sformatf("%s answered while packet %0d, open at its setup, is still open", what, open_id));
-        else if (model.packets[open_id].last_slice_sequence + 1 > threshold)
-          threshold = model.packets[open_id].last_slice_sequence + 1;
+        else if (open_last_write + 1 > threshold)
+          threshold = open_last_write + 1;
       end
-      if (model.slice_first_unseen(slice) < threshold)
-        fail($sformatf("%s answered before %0d earlier host writes of slice %0d had left",
-                       what, threshold - model.slice_first_unseen(slice), slice));
+      if (writes_waiting_from < threshold)
+        fail($sformatf("%s answered in cycle %0d before %0d earlier host writes of slice %0d had left",
+                       what, last_answer_cycle, threshold - writes_waiting_from, slice));
+      if (completions_waiting_from < completion_threshold)
+        fail($sformatf("%s answered in cycle %0d before %0d earlier completions of slice %0d had left (completions %0d to %0d)",
+                       what, last_answer_cycle, completion_threshold - completions_waiting_from, slice,
+                       completions_waiting_from, completion_threshold - 1));
     end
   endtask
 
@@ -2657,6 +2681,159 @@ module rqp_tb;
     drain();
   endtask
 
+  // ===========================================================================
+  // Protocol model traces
+  // ===========================================================================
+
+  // A refused INIT leaves the page row alone, also with a post in flight
+  task automatic init_enabled_queue_keeps_pages();
+    int queue;
+    note("case init_enabled_queue_keeps_pages");
+    queue = 950;
+    host_manual(queue);
+    configure(queue, 6, 1, 0, 1);
+    post_pages(queue, 1);
+    wait_settled();
+    send(queue, 64);
+    drain();
+
+    // Refused with the row settled
+    post_pages(queue, 1);
+    wait_settled();
+    initialize(queue);
+    if (!last_slverr)
+      fail($sformatf("INIT of enabled queue %0d ended without slverr", queue));
+    wait_cycles(100);
+    send(queue, 64);
+    drain();
+    check_cursor(queue);
+
+    // Refused while a post is on its way
+    post_pages(queue, 1);
+    initialize(queue);
+    if (!last_slverr)
+      fail($sformatf("INIT of enabled queue %0d with a post in flight ended without slverr", queue));
+    wait_settled();
+    wait_cycles(100);
+    send(queue, 64);
+    drain();
+    check_cursor(queue);
+    read_register(counter_address(queue >> 8, COUNT_PACKETS));
+    read_register(counter_address(queue >> 8, COUNT_DROP_NO_PAGE));
+  endtask
+
+  // INIT of a disabled queue while completions of its slice wait at cpl_*.
+  // After the plain trace, seven full batches of a third queue go ahead of
+  // the held completion, and a short burst of cpl_ready lets only some of
+  // them leave while the INIT waits.
+  task automatic init_after_held_completion();
+    int queue;
+    int batches;
+    int other;
+    int waited;
+    longint held_from;
+    note("case init_after_held_completion");
+    queue = 470;
+    batches = 472;
+    host_manual(queue);
+    host_manual(batches);
+    configure(batches, 6, 1024, 0, 1);
+    post_pages(batches, 1);
+    for (int round = 0; round < 4; round++) begin
+      other = 474 + round;
+      host_manual(other);
+      configure(queue, 6, 4, 0, 1);
+      configure(other, 6, 1, 0, 1);
+      post_pages(queue, 1);
+      post_pages(other, 1);
+      wait_settled();
+
+      // A record waits in the batch of the queue to be initialized
+      send(queue, 64);
+      drain();
+      configure(queue, 6, 4, 0, 0);
+
+      // The drop for lack of a page sends the other queue's record
+      cpl_mode = READY_LOW;
+      if (round > 0)
+        repeat (7 * 4)
+          send(batches, 64);
+      send(other, 64);
+      send(other, 64, 0);
+      wait_sent();
+      waited = 0;
+      while (!(cpl_valid === 1'b1 && model.outstanding_writes() == 0) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited == 400)
+        fail("completions never reached cpl_* before the INIT");
+      wait_cycles(20);
+      held_from = cycle;
+      completion_left_cycle[other] = -1;
+      fork
+        initialize(queue);
+        begin
+          wait_cycles(400);
+          if (round > 0) begin
+            cpl_mode = READY_ALWAYS;
+            wait_cycles(2 * round);
+            cpl_mode = READY_LOW;
+            wait_cycles(400);
+          end
+          cpl_mode = READY_ALWAYS;
+        end
+      join
+      if (last_slverr)
+        fail($sformatf("INIT of disabled queue %0d ended with slverr", queue));
+      else if (completion_left_cycle[other] < held_from || completion_left_cycle[other] > last_answer_cycle)
+        fail($sformatf("INIT of queue %0d answered in cycle %0d, completion of queue %0d held since cycle %0d left in cycle %0d",
+                       queue, last_answer_cycle, other, held_from, completion_left_cycle[other]));
+      drain();
+      check_cursor(queue);
+    end
+  endtask
+
+  // Tail-line holds at every distance from the next packet of the queue
+  task automatic tail_line_same_queue_back_to_back();
+    int queue;
+    int spacer;
+    int first_id;
+    int tails;
+    int lengths [2][4];
+    note("case tail_line_same_queue_back_to_back");
+    queue = 960;
+    spacer = 961;
+    lengths = '{'{63, 64, 127, 191}, '{2, 64, 66, 130}};
+    open_queue(spacer, 6, 1024, 0);
+    for (int h = 0; h < 2; h++) begin
+      int headroom;
+      headroom = h == 0 ? 2 : 63;
+      open_queue(queue, 6, 1024, headroom);
+      wait_settled();
+      first_id = model.packets.size();
+      for (int distance = 0; distance <= 4; distance++)
+        for (int i = 0; i < 4; i++) begin
+          send(queue, lengths[h][i]);
+          repeat (distance)
+            send(spacer, 64);
+        end
+      send(queue, lengths[h][0]);
+      wait_sent();
+      drain();
+      check_cursor(queue);
+      tails = 0;
+      for (int id = first_id; id < model.packets.size(); id++)
+        if (model.packets[id].queue == queue && model.packets[id].tail)
+          tails++;
+      if (tails < 20)
+        fail($sformatf("only %0d packets of queue %0d at headroom %0d had a tail line", tails, queue, headroom));
+      host_manual(queue);
+      configure(queue, 6, 1024, headroom, 0);
+      initialize(queue);
+    end
+  endtask
+
   task automatic test_review();
     review_r1();
     review_r2();
@@ -2671,6 +2848,9 @@ module rqp_tb;
     review_second_1();
     review_second_3();
     review_second_5();
+    init_enabled_queue_keeps_pages();
+    init_after_held_completion();
+    tail_line_same_queue_back_to_back();
     review_r6();
   endtask
 
