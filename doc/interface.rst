@@ -132,7 +132,8 @@ The slice boundary follows the rules below.
 The top counts, for each slice, the writes it has taken from that slice and
 not yet sent at ``hw_*``. It tags each completion and configuration response
 of the slice with that count and holds it until that many of the slice's
-writes have left at ``hw_*``.
+writes have left at ``hw_*``. A configuration response also waits until every
+completion that the top took from the slice before it has left ``cpl_*``.
 
 4 Sideband
 ==========
@@ -338,7 +339,9 @@ The block keeps the order below. Any order not listed is free.
   which the last write of its packets was accepted at ``hw_*``. Completions of
   one slice leave in order, and completions of different slices in any order.
 * An APB access to a slice completes only after all host writes that entered
-  that slice before its configuration slot have left ``hw_*``.
+  that slice before its configuration slot, and all completions that the
+  slice created before it, have left ``hw_*`` and ``cpl_*``. The access counts
+  as complete at the ``pclk`` edge that samples ``apb_ready``.
 * Descriptors are applied in the order they are accepted, and queue
   initializations take their place in the same order.
 
