@@ -97,16 +97,23 @@ ci: ci-flow early-slice early-top
 # ------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command on the slice
 # and on the top, then the project's own checks. Outside CI.
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-record
+
+# The recorded figures (runs/signoff.csv) that each later run is held to
+SIGNOFF_RECORD ?=
 
 signoff: signoff-slice signoff-top
 	$(MAKE) own-checks check-flat-timing check-ir-sum
 
+# Writes runs/signoff.csv anew, to be committed after a change that moves it
+signoff-record:
+	$(MAKE) signoff SIGNOFF_RECORD=--record
+
 signoff-slice: views-slice gds final picture
-	signoff run signoff/rqp_slice.toml -j 6 --out build/signoff/rqp_slice
+	signoff run signoff/rqp_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/rqp_slice
 
 signoff-top: signoff-slice gds-top flat-top picture-top
-	signoff run signoff/rqp_top.toml -j 6 --out build/signoff/rqp_top
+	signoff run signoff/rqp_top.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/rqp_top
 
 clean-flow:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)/synth
