@@ -55,7 +55,7 @@ final:     $(SLICE_FLOW)/final_setup_slow.rpt
 gds:       $(SLICE_FLOW)/final.gds
 
 views-slice: $(SLICE_FLOW)/final.gds \
-             $(addprefix $(SLICE_VIEWS)/rqp_slice,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+             $(addprefix $(SLICE_VIEWS)/rqp_slice,.lef .v .sdc _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef)
 
 # The router draws no pictures, so the open timer's viewer draws the DEFs.
 picture: $(SLICE_FLOW)/placed.png $(SLICE_FLOW)/routed.png

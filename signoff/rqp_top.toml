@@ -34,7 +34,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "rqp_slice"
 lef  = "build/rqp_slice/views/rqp_slice.lef"
 gds  = "build/rqp_slice/flow/final.gds"
-lib  = { slow = "build/rqp_slice/views/rqp_slice_slow.lib", fast = "build/rqp_slice/views/rqp_slice_fast.lib" }
+lib  = { slow = "build/rqp_slice/views/rqp_slice_slow.lib", typical = "build/rqp_slice/views/rqp_slice_typical.lib", fast = "build/rqp_slice/views/rqp_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

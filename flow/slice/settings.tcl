@@ -38,7 +38,20 @@ foreach vt {RVT LVT} {
 }
 lappend fast_liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
 
-set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files]
+# ------------------------------------------------------------------
+# Libraries (typical corner, for the top's power and typical view)
+# ------------------------------------------------------------------
+set typical_liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO OA SIMPLE} {
+        lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_211120.lib.gz
+    }
+    lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+    lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+lappend typical_liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
+
+set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files typical $typical_liberty_files]
 
 proc read_corners {args} {
     define_corners {*}$args
