@@ -79,6 +79,47 @@ module = "rqp_apb_sequencer"
 text   = ["default: begin"]
 reason = "the state register resets to the idle state and is only loaded with the five named states, so codes 5 to 7 never occur"
 
+[[allow]]
+what   = "constant_output"
+names  = [
+    "hw_addr[0]", "hw_addr[1]", "hw_addr[2]", "hw_addr[3]", "hw_addr[4]", "hw_addr[5]"
+]
+reason = "host writes address whole 64-byte lines, so the low six address bits are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "apb_addr[0]", "apb_addr[1]"
+]
+reason = "registers are 32 bits wide and word aligned, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]",
+    "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]",
+    "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]",
+    "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+    "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]",
+    "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]",
+    "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
+    "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+    "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]",
+    "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"
+]
+reason = "pages are 64-byte aligned and a descriptor carries only the page address and the queue; the other bits are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "in_side[34]", "in_side[35]", "in_side[36]", "in_side[37]", "in_side[38]", "in_side[39]",
+    "in_side[40]", "in_side[41]", "in_side[42]", "in_side[43]", "in_side[44]", "in_side[45]",
+    "in_side[46]", "in_side[47]", "in_side[48]", "in_side[49]", "in_side[50]", "in_side[51]",
+    "in_side[52]", "in_side[53]", "in_side[54]", "in_side[55]", "in_side[56]", "in_side[57]",
+    "in_side[58]", "in_side[59]", "in_side[60]", "in_side[61]", "in_side[62]", "in_side[63]"
+]
+reason = "sideband bits above the empty-byte count carry nothing to the block and are ignored"
+
 # Static drop is fed at the bumps over the M9 straps, one 16 um bump a strap
 # every 40.5 um, as the power grid script places them.
 [power]
