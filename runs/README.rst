@@ -15,18 +15,19 @@ page SRAMs' typical-only timing view is an estimate.
 
 The table below lists the runs in order.
 
-===============  =======================================  ========  ========  ======  ========  ===  ====================================
-Run              Stage reached                            WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Area
-===============  =======================================  ========  ========  ======  ========  ===  ====================================
-synth-1          synthesis of both levels                 est. -5   n/a       n/a     n/a       n/a  slice 21,044 cells, top 27,100 cells
-slice-place-1    slice placed (SKID_DEPTH 3)              +14.5     0         -6.7    0         n/a  5,200 um2 synth., 52.8%
-slice-route-1    slice routed, GDS and views              +24.6     0         +11.8   0         0    6,703 um2 cells, 57%
-top-place-0      top placed on a stand-in slice abstract  +4.4      0         -19.2   0         n/a  6,329 um2 spine cells
-top-place-1      top placed, clock tree                   -20.9     -729      +7.1    0         n/a  7,230 um2 spine cells
-top-route-1      top stopped in repair on global routes   -173.9    n/a       -134.9  0         n/a  n/a
-top-route-2      top routed, GDS, flat timing             +53.8     0         +8.2    0         0    6,879 um2 spine cells
-slice-signoff-1  slice routed, sign-off by group          +16.0     0         +12.9   0         0    6,732 um2 cells, 58%
-===============  =======================================  ========  ========  ======  ========  ===  ====================================
+===============  =======================================  ========  ========  ======  ========  =======  =====================================
+Run              Stage reached                            WNS (ps)  TNS (ps)  Hold    Overflow  DRC      Area
+===============  =======================================  ========  ========  ======  ========  =======  =====================================
+synth-1          synthesis of both levels                 est. -5   n/a       n/a     n/a       n/a      slice 21,044 cells, top 27,100 cells
+slice-place-1    slice placed (SKID_DEPTH 3)              +14.5     0         -6.7    0         n/a      5,200 um2 synth., 52.8%
+slice-route-1    slice routed, GDS and views              +24.6     0         +11.8   0         0        6,703 um2 cells, 57%
+top-place-0      top placed on a stand-in slice abstract  +4.4      0         -19.2   0         n/a      6,329 um2 spine cells
+top-place-1      top placed, clock tree                   -20.9     -729      +7.1    0         n/a      7,230 um2 spine cells
+top-route-1      top stopped in repair on global routes   -173.9    n/a       -134.9  0         n/a      n/a
+top-route-2      top routed, GDS, flat timing             +53.8     0         +8.2    0         0        6,879 um2 spine cells
+slice-signoff-1  slice routed, sign-off by group          +16.0     0         +12.9   0         0        6,732 um2 cells, 58%
+signoff-1        whole sign-off, both levels              +49.7     0         +6.3    0         2 rules  slice PASS, top FAIL (structure, drc)
+===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
 
@@ -39,3 +40,5 @@ The records are:
 * ``top-route-1.rst``: the top's first routing run, stopped in repair.
 * ``top-route-2.rst``: the top from placement to GDS and flat timing.
 * ``slice-signoff-1.rst``: the slice's port buffers, grid and sign-off by group.
+* ``signoff-1.rst``: the first whole sign-off of both levels; its figures
+  are in ``signoff.csv``, which ``make signoff-record`` writes.

@@ -18,29 +18,29 @@ page SRAMs stand upright in one column.
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed to GDS
-with no router marker. The slice passes the sign-off command's timing,
-layout, decks and logic groups, run one at a time (slice-signoff-1), and the
-top meets setup and hold in its own session and flat with the slice in all
-four places (top-route-2). No whole sign-off run of either level has
-finished yet, so no level has a verdict, and the RTL is not frozen. Misses
-that a run shows stand in `signoff/pending`; the open findings of the
-design review are in `doc/design_review.rst`.
+with no router marker. In the first whole sign-off run (runs/signoff-1.rst)
+the slice gave **SIGNOFF PASS**, and the top passed 27 checks and failed two:
+structure (port bits that the interface leaves constant or unread, since
+listed with their reasons) and drc (two M4 rules in the top cell, 2,624
+markers, cause not yet read). The top's cell count is over twice its plan.
+These misses stand in `signoff/pending`. The RTL is not frozen, and the open
+findings of the design review are in `doc/design_review.rst`.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`), all at
-commit f7006f9 or earlier. Figures on paths through the register files and
+commit c68d965 or earlier. Figures on paths through the register files and
 page SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +16.0 ps (sign-off timing group); top +53.8 ps extracted, +54.7 ps flat at the worst slice | slice-signoff-1, top-route-2 |
-| Hold at FF | >= 0 | slice +12.9 ps (sign-off timing group); top +8.2 ps extracted, +2.9 ps flat | slice-signoff-1, top-route-2 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +16.0 ps, top +49.7 ps (sign-off); +54.7 ps flat at the worst slice | signoff-1, top-route-2 |
+| Hold at FF | >= 0 | slice +12.9 ps, top +6.3 ps (sign-off); +2.9 ps flat | signoff-1, top-route-2 |
 | One slice netlist closing flat timing in all four places | met | met at SS and FF in the top's own flat run; not yet rebudgeted | top-route-2 |
 | First write latency, no contention | <= 12 cycles | 11 (isolated packets 10) | bench, all runs |
 | Ingress rate, 64-byte packets, headroom 0 | 1000 permille | 1000 | bench, `+test=workload` |
 | Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | bench, `+test=workload` |
 | SLVT share | <= 25% of cells | 0% at both levels | own check `check-slvt` |
-| Static IR drop | 3% per rail, 0.5% in the slice | slice 0.36% VDD, 0.41% VSS (sign-off layout group); top not measured by sign-off | slice-signoff-1 |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.41%, top 2.23%, sum 2.64% (estimates, typical-only macro views) | signoff-1 |
 | Cells per slice | 26,000 planned | 22,314 synthesized (SKID_DEPTH 4); about 28,000 routed | slice-signoff-1 |
 | Cells at the top | 15,000 planned | about 27,500 synthesized, 44,012 routed (over the plan, listed) | synth-1, top-route-2 |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 and 19, slice 28 and 20 | sign-off mutants group, commit 9dfa28d |
