@@ -87,10 +87,11 @@ early-slice: $(SLICE_FLOW)/placed.odb
 early-top: $(TOP_BUILD)/synth/synth.v
 	signoff run signoff/rqp_top.toml --early $(TOP_BUILD)/synth/synth.v --out build/flow/so_early_top
 
-# Function checks at both levels, mutants included; each run has its own folder
+# Function checks at both levels, coverage and mutants included; each run has
+# its own folder
 ci: ci-flow early-slice early-top
-	signoff run signoff/rqp_slice.toml -j 6 --only lock,design,bench,mutants --out build/ci/slice
-	signoff run signoff/rqp_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/top
+	signoff run signoff/rqp_slice.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/slice
+	signoff run signoff/rqp_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/top
 
 # ------------------------------------------------------------------
 # Sign-off

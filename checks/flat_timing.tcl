@@ -95,7 +95,11 @@ foreach slice $slices {
     }
 }
 
+# Functional mode as sign-off reads it, with scan_en held low
 set ::clock_tree_built 1
+if {$mode eq "func"} {
+    set ::scan_enable 0
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -16,7 +16,10 @@ one hardened placement slice, ``rqp_slice``. It has 28 SRAM macros and about
 
 Measured figures name the run record that holds them (runs/NAME.rst). Figures
 marked (est.) rest on an estimate or on the typical-only timing views of the
-SRAMs and register files. RTL freeze is not declared yet.
+SRAMs and register files. The RTL is frozen at commit 5a2df4f: from there on
+every RTL change needs a reason from a report, a review or a failing test.
+At freeze the die measures 320.22 x 268.11 um and the slice 156.06 x
+78.03 um (runs/top-route-2.rst, runs/slice-signoff-1.rst).
 
 1 Overview
 ==========

@@ -23,8 +23,9 @@ the slice gave **SIGNOFF PASS**, and the top passed 27 checks and failed two:
 structure (port bits that the interface leaves constant or unread, since
 listed with their reasons) and drc (two M4 rules in the top cell, 2,624
 markers, cause not yet read). The top's cell count is over twice its plan.
-These misses stand in `signoff/pending`. The RTL is not frozen, and the open
-findings of the design review are in `doc/design_review.rst`.
+These misses stand in `signoff/pending`. The RTL is frozen at commit 5a2df4f
+(die 320.22 x 268.11 um, slice 156.06 x 78.03 um), and the open findings of
+the design review are in `doc/design_review.rst`.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`), all at
@@ -54,8 +55,8 @@ The one test command, which CI runs through `.ci/run`, is
 
 It synthesizes and places the slice through the floorplan check and the
 equivalence proof of the placed netlist, runs the early sign-off on the placed
-slice and on the top's netlist, and runs the testbench and mutants at both
-levels. `make signoff` builds both levels to GDS and runs the sign-off
+slice and on the top's netlist, and runs the testbench, coverage and mutants
+at both levels. `make signoff` builds both levels to GDS and runs the sign-off
 command on the slice and the top and then the own checks, outside CI.
 `make place`, `make route`, `make gds` and `make views-slice` build the
 slice's stages, `make place-top`, `make route-top`, `make gds-top` and `make
