@@ -166,7 +166,8 @@ CLOCK_SLICE_ENV = FLOW_BUILD=$(CHECK_DIR)/clock CLOCK_LEVEL=rqp_slice \
                   CLOCK_DEF=$(SLICE_FLOW)/final.def
 CLOCK_TOP_ENV   = FLOW_BUILD=$(CHECK_DIR)/clock CLOCK_LEVEL=rqp_top \
                   CLOCK_DEF=$(TOP_BUILD)/flow/final.def \
-                  FLOW_SDC=constraints/rqp_top_func.sdc SLICE_LEF=$(SLICE_VIEWS)/rqp_slice.lef
+                  FLOW_SDC=constraints/rqp_top_func.sdc SLICE_LEF=$(SLICE_VIEWS)/rqp_slice.lef \
+                  SLICE_SLOW_LIB=$(SLICE_VIEWS)/rqp_slice_slow.lib SLICE_FAST_LIB=$(SLICE_VIEWS)/rqp_slice_fast.lib
 
 check-clock: check-clock-slice check-clock-top
 
