@@ -98,8 +98,8 @@ M1    high      INIT of an enabled queue cleared its page row       The top read
                 through the descriptor path before the slice        INIT of an enabled queue with slverr,         ``+test=review``
                 refused it, leaving an enabled queue with no pages  changing nothing.
                 (protocol model).
-M2    high      An INIT answer could reach the host before an       Slice command answers wait for every earlier  ``rqp_messages.m``; bench case to
-                earlier completion of the slice that was held at    completion of the slice to leave ``cpl_*``    be added (open)
+M2    high      An INIT answer could reach the host before an       Slice command answers wait for every earlier  ``rqp_messages.m``,
+                earlier completion of the slice that was held at    completion of the slice to leave ``cpl_*``    ``+test=review``
                 ``cpl_*``, so the host freed pages that a later     as well as its writes.
                 record named (protocol model).
 M3    high      A tail-line hold of only the early stages let the   The tail line holds the whole slice pipeline  ``rqp_pipeline.m``,
