@@ -7,49 +7,32 @@ set platform  $::env(PLATFORM_DIR)
 set build     $::env(FLOW_BUILD)
 
 # ------------------------------------------------------------------
-# Libraries (slow corner)
+# Libraries
 # ------------------------------------------------------------------
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                      $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
 
-set liberty_files {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+# One list of kit libraries a process corner: RVT first, since the first
+# library sets the units, and the register file's typical view last, which
+# serves every corner.
+proc kit_liberty_files {process} {
+    set files {}
+    foreach vt {RVT LVT} {
+        foreach group {AO OA SIMPLE} {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+        }
+        lappend files $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        lappend files $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend files $::platform/lib/NLDM/fakeregfile_128x64.lib
+    return $files
 }
-lappend liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# ------------------------------------------------------------------
-# Libraries (fast corner)
-# ------------------------------------------------------------------
-# The register file has a typical view only, which serves both corners.
-set fast_liberty_files {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-    }
-    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-lappend fast_liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
-
-# ------------------------------------------------------------------
-# Libraries (typical corner, for the top's power and typical view)
-# ------------------------------------------------------------------
-set typical_liberty_files {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_211120.lib.gz
-    }
-    lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-    lappend typical_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-lappend typical_liberty_files $platform/lib/NLDM/fakeregfile_128x64.lib
+set liberty_files         [kit_liberty_files SS]
+set fast_liberty_files    [kit_liberty_files FF]
+set typical_liberty_files [kit_liberty_files TT]
 
 set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files typical $typical_liberty_files]
 
