@@ -98,19 +98,25 @@ if {[info exists ::env(CLOCK_EDIT)]} {
 # ------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------
-# Cells, taps and macros over the core, as the floorplan counts it. The
-# finished layout stays under the placer's target density.
+# Cells, taps and macros inside the core, as the floorplan counts it. The
+# top's slices stand outside its core, so each instance counts only where it
+# overlaps the core. The finished layout stays under the placer's target
+# density.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 set used  0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
         continue
     }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set box [$inst getBBox]
+    set width  [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$width > 0 && $height > 0} {
+        set used [expr {$used + double($width) * $height / ($dbu * $dbu)}]
+    }
 }
-set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization %.1f%% of %.0f um2 core, placer density %.0f%%" \
