@@ -30,12 +30,33 @@ proc read_text {path} {
     return $text
 }
 
+# Chains as find_chains writes them: a list of {index length parity}, and
+# the cycles to shift.
+proc read_chains {chains_file} {
+    set chains {}
+    set cycles 0
+    foreach line [split [string trim [read_text $chains_file]] \n] {
+        if {[regexp {^chain (\d+) (\d+) ([01])$} $line -> index length parity]} {
+            lappend chains [list $index $length $parity]
+        } elseif {[regexp {^cycles (\d+)$} $line -> cycles]} {
+        } else {
+            fail "unparsed line in $chains_file: $line"
+        }
+    }
+    if {![llength $chains] || !$cycles} {
+        fail "$chains_file holds no chains"
+        finish
+    }
+    return [list $chains $cycles]
+}
+
 # ------------------------------------------------------------------
 # Netlist reader
 # ------------------------------------------------------------------
 # Fills the arrays master(inst), pins(inst) (a dict pin -> net) and
 # loads(net) (a list of {inst pin}). An assign is kept as a buffer whose
-# instance name starts with "=".
+# instance name starts with "=". A pin joined to several bits is split
+# into bit pins, pin[width-1] first, as the bus is written.
 proc read_netlist {path module} {
     set text [read_text $path]
     regsub -all {/\*.*?\*/} $text {} text
@@ -55,7 +76,16 @@ proc read_netlist {path module} {
     set assigns 0
     foreach statement [lrange [split $body ";"] 1 end] {
         set statement [string trim $statement]
-        if {$statement eq "" || [regexp {^(input|output|inout|wire|endmodule)\M} $statement]} {
+        if {[regexp {^(input|output|inout|wire)\M\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$} $statement \
+                -> - - msb lsb names]} {
+            if {$msb ne ""} {
+                foreach name [split $names ,] {
+                    set ::ranges([string trim $name]) [list $msb $lsb]
+                }
+            }
+            continue
+        }
+        if {$statement eq "" || [regexp {^endmodule\M} $statement]} {
             continue
         }
         if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
@@ -71,11 +101,77 @@ proc read_netlist {path module} {
         }
         set ::master($inst) $cell
         set ::pins($inst) [dict create]
-        foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
-            dict set ::pins($inst) $pin $net
-            lappend ::loads($net) [list $inst $pin]
+        foreach {- pin expression} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
+            set bits [connection_bits $expression]
+            if {[llength $bits] == 1 && [string index $expression 0] ne "\{"} {
+                set named [list $pin [lindex $bits 0]]
+            } else {
+                set named {}
+                set bit [llength $bits]
+                foreach net $bits {
+                    lappend named "$pin\[[incr bit -1]\]" $net
+                }
+            }
+            foreach {name net} $named {
+                dict set ::pins($inst) $name $net
+                if {![string match "'*" $net]} {
+                    lappend ::loads($net) [list $inst $name]
+                }
+            }
         }
     }
+}
+
+# Nets of a connection, most significant bit first. Constant bits come back
+# as '0 or '1, which no net is named.
+proc connection_bits {expression} {
+    set expression [string trim $expression]
+    if {$expression eq ""} {
+        return {}
+    }
+    if {[regexp {^\{(.*)\}$} $expression -> inner]} {
+        set bits {}
+        foreach part [split $inner ,] {
+            lappend bits {*}[connection_bits $part]
+        }
+        return $bits
+    }
+    if {[regexp {^(\d+)'([bhd])([0-9a-fxz_]+)$} [string tolower $expression] -> width base digits]} {
+        set digits [string map {_ {}} $digits]
+        set conversion [dict get {b {} h %llx d %lld} $base]
+        if {$conversion ne ""} {
+            if {[scan $digits $conversion%n value used] != 2 || $used != [string length $digits]} {
+                fail "unparsed connection: $expression"
+                return {}
+            }
+            set digits [format %llb $value]
+        }
+        set digits [string range [string repeat 0 $width]$digits end-[expr {$width - 1}] end]
+        return [lmap digit [split $digits {}] {string cat ' $digit}]
+    }
+    if {[regexp {^\\\S+$} $expression] || [regexp {\[\d+\]$} $expression]} {
+        return [list $expression]
+    }
+    if {[regexp {^(\\?[^\s\[]+)\s*\[(\d+):(\d+)\]$} $expression -> name msb lsb]} {
+        return [bus_bits $name $msb $lsb]
+    }
+    if {[regexp {^[A-Za-z_][\w$]*$} $expression]} {
+        if {[info exists ::ranges($expression)]} {
+            return [bus_bits $expression {*}$::ranges($expression)]
+        }
+        return [list $expression]
+    }
+    fail "unparsed connection: $expression"
+    return {}
+}
+
+proc bus_bits {name msb lsb} {
+    set step [expr {$msb >= $lsb ? -1 : 1}]
+    set bits {}
+    for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
 }
 
 proc is_scan_flop {inst} {
@@ -104,8 +200,8 @@ proc pass_cell {inst} {
     return -1
 }
 
-# Every scan input and chain output reached from a net through buffers and
-# inverters, each with the inversions on its way.
+# Every scan input, chain output and hardened block chain reached from a
+# net through buffers and inverters, each with the inversions on its way.
 proc reached {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -129,6 +225,10 @@ proc reached {net} {
                 lappend found [list flop $inst $parity]
                 continue
             }
+            if {[info exists ::blocks($::master($inst))] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
+                lappend found [list block [list $inst $chain] $parity]
+                continue
+            }
             if {$pin ne "A"} {
                 continue
             }
@@ -145,8 +245,25 @@ proc reached {net} {
 # ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
-proc find_chains {netlist module out_dir} {
+# A hardened block is passed through from its scan_in[k] to its scan_out[k],
+# with the length and inversion of its chain k as its own trace found them.
+proc find_chains {netlist module out_dir blocks} {
+    foreach {block chains_file} $blocks {
+        set ::blocks($block) [dict create]
+        foreach chain [lindex [read_chains $chains_file] 0] {
+            lassign $chain index length parity
+            dict set ::blocks($block) $index [list $length $parity]
+        }
+    }
     read_netlist $netlist $module
+    set block_instances [lsort [lmap inst [array names ::master] {
+        expr {[info exists ::blocks($::master($inst))] ? $inst : [continue]}
+    }]]
+    foreach block [array names ::blocks] {
+        if {$block ni [lmap inst $block_instances {set ::master($inst)}]} {
+            fail "$netlist has no instance of $block"
+        }
+    }
 
     set scan_flops [lsort [lmap inst [array names ::master] {
         expr {[is_scan_flop $inst] ? $inst : [continue]}
@@ -162,6 +279,7 @@ proc find_chains {netlist module out_dir} {
     }
 
     array set on_chain {}
+    array set passed {}
     set lines {}
     set longest 0
     foreach input $inputs {
@@ -169,6 +287,8 @@ proc find_chains {netlist module out_dir} {
         set net $input
         set parity 0
         set length 0
+        set own 0
+        set route {}
         while 1 {
             set next [reached $net]
             if {[llength $next] == 0} {
@@ -187,12 +307,36 @@ proc find_chains {netlist module out_dir} {
                 }
                 break
             }
+            if {$kind eq "block"} {
+                lassign $target inst chain
+                set block $::master($inst)
+                if {![dict exists $::blocks($block) $chain]} {
+                    fail "chain $index enters $inst at scan_in\[$chain\], which has no chain in $block"
+                    break
+                }
+                if {[info exists passed($inst/$chain)]} {
+                    fail "chain $index runs through $inst chain $chain a second time"
+                    break
+                }
+                set passed($inst/$chain) $index
+                lassign [dict get $::blocks($block) $chain] block_length block_parity
+                incr length $block_length
+                set parity [expr {$parity ^ $block_parity}]
+                lappend route "$block_length in $inst chain $chain"
+                if {![dict exists $::pins($inst) "scan_out\[$chain\]"]} {
+                    fail "chain $index stops at $inst, whose scan_out\[$chain\] is not connected"
+                    break
+                }
+                set net [dict get $::pins($inst) "scan_out\[$chain\]"]
+                continue
+            }
             if {[info exists on_chain($target)]} {
                 fail "chain $index runs into $target a second time"
                 break
             }
             set on_chain($target) $index
             incr length
+            incr own
             set output [flop_output $target]
             if {![llength $output]} {
                 fail "scan flop $target has no output pin"
@@ -201,8 +345,12 @@ proc find_chains {netlist module out_dir} {
             lassign $output net inverting
             set parity [expr {$parity ^ $inverting}]
         }
-        puts [format "chain %s: %d flops, %s" $index $length \
+        set summary [format "chain %s: %d flops, %s" $index $length \
             [expr {$parity ? "inverting" : "not inverting"}]]
+        if {[llength $route]} {
+            append summary " ([join [list "$own in $module" {*}$route] {, }])"
+        }
+        puts $summary
         lappend lines "chain $index $length $parity"
         set longest [expr {max($longest, $length)}]
     }
@@ -211,6 +359,13 @@ proc find_chains {netlist module out_dir} {
     puts "scan flops: [llength $scan_flops], on chains: [array size on_chain]"
     if {$missing} {
         fail "$missing scan flops lie on no chain"
+    }
+    foreach inst $block_instances {
+        foreach chain [dict keys $::blocks($::master($inst))] {
+            if {![info exists passed($inst/$chain)]} {
+                fail "$inst chain $chain lies on no chain of $module"
+            }
+        }
     }
 
     # Twice the longest chain plus a margin, so every chain carries a
@@ -235,20 +390,7 @@ proc find_chains {netlist module out_dir} {
 # Trace against the chains
 # ------------------------------------------------------------------
 proc compare_trace {chains_file log_file} {
-    set chains {}
-    set cycles 0
-    foreach line [split [string trim [read_text $chains_file]] \n] {
-        if {[regexp {^chain (\d+) (\d+) ([01])$} $line -> index length parity]} {
-            lappend chains [list $index $length $parity]
-        } elseif {[regexp {^cycles (\d+)$} $line -> cycles]} {
-        } else {
-            fail "unparsed line in $chains_file: $line"
-        }
-    }
-    if {![llength $chains] || !$cycles} {
-        fail "$chains_file holds no chains"
-        finish
-    }
+    lassign [read_chains $chains_file] chains cycles
 
     set inputs {}
     set outputs {}
@@ -337,11 +479,11 @@ proc compare_trace {chains_file log_file} {
 # ------------------------------------------------------------------
 switch -- [lindex $argv 0] {
     chains {
-        if {[llength $argv] != 4} {
-            puts "usage: scan_shift.tcl chains NETLIST MODULE OUT_DIR"
+        if {[llength $argv] < 4 || [llength $argv] % 2} {
+            puts "usage: scan_shift.tcl chains NETLIST MODULE OUT_DIR ?BLOCK BLOCK_CHAINS_FILE ...?"
             exit 2
         }
-        find_chains {*}[lrange $argv 1 end]
+        find_chains {*}[lrange $argv 1 3] [lrange $argv 4 end]
     }
     compare {
         if {[llength $argv] != 3} {
