@@ -21,7 +21,7 @@ SIGNOFF_OUT         ?= build/signoff
 .PHONY: own-checks check-xprop check-scan-slice check-cells check-slvt check-ir-sum \
         check-flat-timing check-clock check-clock-slice check-clock-top \
         check-bad check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt \
-        check-bad-ir-sum check-bad-flat-timing check-bad-clock
+        check-bad-ir-sum check-bad-flat-timing check-bad-clock check-nested-drc check-bad-nested-drc
 
 # A bad input must fail its check, and with the failure it was made for.
 # Arguments: log file, text the failure prints, command.
@@ -83,20 +83,54 @@ check-bad-xprop:
 # ------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------
-# Arguments: netlist, scratch folder. The chains are found in the netlist,
-# the simulator shifts a pattern through them, and the trace is compared.
+# Arguments: netlist, scratch folder, module, bench, netlist of the hardened
+# block inside, block module and its chains file. The chains are found in the
+# netlist, the simulator shifts a pattern through them, and the trace is
+# compared.
 scan_shift = rm -rf $(2) && mkdir -p $(2) \
-    && tclsh checks/scan_shift.tcl chains $(1) rqp_slice $(2) \
-    && { $(CHECK_SIM) -nospecify --top scan_tb tb/scan_tb.sv $(1) $(SIM_MODELS) -f $(2)/shift.args \
+    && tclsh checks/scan_shift.tcl chains $(1) $(3) $(2) $(6) \
+    && { $(CHECK_SIM) -nospecify --top $(4) tb/$(4).sv $(1) $(5) $(SIM_MODELS) -f $(2)/shift.args \
          > $(2)/sim.log 2>&1; echo "simulator exit $$?"; } \
     && tclsh checks/scan_shift.tcl compare $(2)/chains.txt $(2)/sim.log
 
+.PHONY: check-scan-top check-bad-scan-top
+
 check-scan-slice: $(CHECK_MODELS)/cells.f
-	$(call scan_shift,$(CHECK_SLICE_NETLIST),$(CHECK_DIR)/scan_slice)
+	$(call scan_shift,$(CHECK_SLICE_NETLIST),$(CHECK_DIR)/scan_slice,rqp_slice,scan_tb)
 
 check-bad-scan-slice: $(CHECK_MODELS)/cells.f
 	$(call expect_failure,$(CHECK_DIR)/scan_bad.log,scan_out is not scan_in delayed,\
-	    $(call scan_shift,tests/cases/scan_gate_closed.v,$(CHECK_DIR)/scan_bad))
+	    $(call scan_shift,tests/cases/scan_gate_closed.v,$(CHECK_DIR)/scan_bad,rqp_slice,scan_tb))
+
+# The top's trace passes through each slice instance with the chains of the
+# slice netlist. They are traced again on every call, and the netlist is no
+# prerequisite, because make would otherwise rebuild the slice layout whenever
+# a flow script is newer than it.
+SCAN_SLICE_CHAINS := $(CHECK_DIR)/scan_top_slice/chains.txt
+
+.PHONY: $(SCAN_SLICE_CHAINS)
+$(SCAN_SLICE_CHAINS):
+	rm -rf $(@D)
+	tclsh checks/scan_shift.tcl chains $(CHECK_SLICE_NETLIST) rqp_slice $(@D) || { rm -f $@; exit 1; }
+
+check-scan-top: $(CHECK_MODELS)/cells.f $(SCAN_SLICE_CHAINS)
+	$(call scan_shift,$(CHECK_TOP_NETLIST),$(CHECK_DIR)/scan_top,rqp_top,scan_top_tb,$(CHECK_SLICE_NETLIST),rqp_slice $(SCAN_SLICE_CHAINS))
+
+# Two faults of the top's stitching, made from the latest netlist: u_slice1's
+# scan_in bits swapped, which the trace must see, and u_slice2's scan_en tied
+# low, which only the shift can show.
+SCAN_TOP_BAD := $(CHECK_DIR)/scan_top_bad
+
+check-bad-scan-top: $(CHECK_MODELS)/cells.f $(SCAN_SLICE_CHAINS)
+	rm -rf $(SCAN_TOP_BAD) && mkdir -p $(SCAN_TOP_BAD)
+	sed -z 's/\(rqp_slice u_slice1 [^;]*\.scan_in({\)\([^,]*\),\s*\([^}]*\)}/\1\3, \2}/' \
+	    $(CHECK_TOP_NETLIST) > $(SCAN_TOP_BAD)/swapped.v
+	sed -z "s/\(rqp_slice u_slice2 [^;]*\.scan_en(\)[^)]*)/\11'b0)/" \
+	    $(CHECK_TOP_NETLIST) > $(SCAN_TOP_BAD)/tied.v
+	$(call expect_failure,$(SCAN_TOP_BAD)/swapped.log,chain 2 ends at scan_out\[3\],\
+	    $(call scan_shift,$(SCAN_TOP_BAD)/swapped.v,$(SCAN_TOP_BAD)/swapped,rqp_top,scan_top_tb,$(CHECK_SLICE_NETLIST),rqp_slice $(SCAN_SLICE_CHAINS)))
+	$(call expect_failure,$(SCAN_TOP_BAD)/tied.log,chain 4: scan_out is not scan_in delayed,\
+	    $(call scan_shift,$(SCAN_TOP_BAD)/tied.v,$(SCAN_TOP_BAD)/tied,rqp_top,scan_top_tb,$(CHECK_SLICE_NETLIST),rqp_slice $(SCAN_SLICE_CHAINS)))
 
 # ------------------------------------------------------------------
 # Cell counts and threshold voltage
@@ -128,6 +162,23 @@ check-bad-ir-sum:
 	$(call expect_failure,$(CHECK_DIR)/ir_sum_bad.log,VDD drops 3.090%,\
 	    tclsh checks/ir_sum.tcl tests/cases/ir_sum_over/rqp_slice.report.json \
 	        tests/cases/ir_sum_over/rqp_top.report.json)
+
+# ------------------------------------------------------------------
+# Top drc markers at the slices' register files
+# ------------------------------------------------------------------
+# The sign-off deck leaves out the LEF pins of the register files inside the
+# slice's layout when it checks the top, so its M4 markers there are placed
+# against those macros here.
+NESTED_RULES := M4.S.2 M4.W.3
+nested_markers = $(PYTHON_EXE) checks/nested_markers.py $(TOP_BUILD)/flow/final.gds \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(1) $(NESTED_RULES)
+
+check-nested-drc:
+	$(call nested_markers,$(SIGNOFF_OUT)/rqp_top/drc/violations.txt)
+
+check-bad-nested-drc:
+	$(call expect_failure,$(CHECK_DIR)/nested_bad.log,markers lie away from every,\
+	    $(call nested_markers,tests/cases/nested_marker_in_spine.txt))
 
 # ------------------------------------------------------------------
 # Flat timing of the top with four slices
@@ -203,7 +254,7 @@ check-bad-clock:
 	    CLOCK_EDIT=tests/cases/clock_slow_leaf.tcl $(CHECK_TIMER) checks/clock.tcl)
 
 check-bad: check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt check-bad-ir-sum \
-           check-bad-flat-timing check-bad-clock
+           check-bad-flat-timing check-bad-clock check-bad-nested-drc check-bad-scan-top
 
 # ------------------------------------------------------------------
 # All that the stage reached allows
@@ -217,9 +268,11 @@ OWN_LEFT   :=
 reached = $(if $(wildcard $(2)),$(eval OWN_CHECKS += $(1)),\
               $(eval OWN_LEFT += $(foreach check,$(1),$(check):$(2))))
 $(call reached,check-scan-slice check-bad-scan-slice,$(CHECK_SLICE_NETLIST))
+$(call reached,check-scan-top check-bad-scan-top,$(CHECK_TOP_NETLIST))
 $(call reached,check-clock-slice check-bad-clock,$(SLICE_FLOW)/final.def)
 $(call reached,check-clock-top,$(TOP_BUILD)/flow/final.def)
 $(call reached,check-ir-sum,$(SIGNOFF_OUT)/rqp_top/report.json)
+$(call reached,check-nested-drc check-bad-nested-drc,$(SIGNOFF_OUT)/rqp_top/drc/violations.txt)
 $(call reached,check-flat-timing check-bad-flat-timing,$(SIGNOFF_OUT)/rqp_top/layout/final.v)
 
 own-checks:
