@@ -55,7 +55,8 @@ final:     $(SLICE_FLOW)/final_setup_slow.rpt
 gds:       $(SLICE_FLOW)/final.gds
 
 views-slice: $(SLICE_FLOW)/final.gds \
-             $(addprefix $(SLICE_VIEWS)/rqp_slice,.lef .v .sdc _slow.lib _typical.lib _fast.lib _slow.spef _fast.spef)
+             $(addprefix $(SLICE_VIEWS)/rqp_slice,.lef .v .sdc _shift.sdc _slow.lib _typical.lib _fast.lib \
+                 _slow.spef _typical.spef _fast.spef)
 
 # The router draws no pictures, so the open timer's viewer draws the DEFs.
 picture: $(SLICE_FLOW)/placed.png $(SLICE_FLOW)/routed.png
@@ -69,8 +70,9 @@ $(SLICE_FLOW)/routed.png: $(SLICE_FLOW)/final.def flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture_routed.log 2>&1
 
 # KLayout merges the routed DEF with the cells' layouts.
-$(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def flow/slice/gds.py
-	$(PYTHON_EXE) flow/slice/gds.py $(SLICE_FLOW)/final.def $@ > $(SLICE_FLOW)/gds.log 2>&1 \
+$(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def flow/gds.py
+	GDS_TOP=rqp_slice GDS_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    $(PYTHON_EXE) flow/gds.py $(SLICE_FLOW)/final.def $@ > $(SLICE_FLOW)/gds.log 2>&1 \
 	    || (cat $(SLICE_FLOW)/gds.log; exit 1)
 	tail -3 $(SLICE_FLOW)/gds.log
 

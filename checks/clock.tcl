@@ -63,14 +63,7 @@ if {$failures} {
 # ------------------------------------------------------------------
 # The macros have a typical view only, which serves both corners.
 set process [dict get {slow SS fast FF} $corner]
-set libraries {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-    }
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
+set libraries [cell_liberty_files $process]
 if {$level eq "rqp_top"} {
     lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $slice_lib
 } else {

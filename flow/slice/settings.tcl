@@ -14,36 +14,16 @@ set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                      $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
 
-# One list of kit libraries a process corner: RVT first, since the first
-# library sets the units, and the register file's typical view last, which
-# serves every corner.
-proc kit_liberty_files {process} {
-    set files {}
-    foreach vt {RVT LVT} {
-        foreach group {AO OA SIMPLE} {
-            lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-        }
-        lappend files $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-        lappend files $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    lappend files $::platform/lib/NLDM/fakeregfile_128x64.lib
-    return $files
-}
+source flow/libraries.tcl
 
-set liberty_files         [kit_liberty_files SS]
-set fast_liberty_files    [kit_liberty_files FF]
-set typical_liberty_files [kit_liberty_files TT]
+# The register file has a typical view only, which serves every corner.
+set register_file_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+set liberty_files         [concat [cell_liberty_files SS] $register_file_liberty]
+set fast_liberty_files    [concat [cell_liberty_files FF] $register_file_liberty]
+set typical_liberty_files [concat [cell_liberty_files TT] $register_file_liberty]
 
 set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files typical $typical_liberty_files]
-
-proc read_corners {args} {
-    define_corners {*}$args
-    foreach corner $args {
-        foreach lib [dict get $::corner_libraries $corner] {
-            read_liberty -corner $corner $lib
-        }
-    }
-}
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 

@@ -7,46 +7,28 @@ set platform  $::env(PLATFORM_DIR)
 set build     $::env(FLOW_BUILD)
 
 # ------------------------------------------------------------------
-# Libraries (slow corner)
+# Libraries
 # ------------------------------------------------------------------
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                      $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $::env(SLICE_LEF)]
 
-set liberty_files {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-    }
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_SLOW_LIB)
+source flow/libraries.tcl
 
-# ------------------------------------------------------------------
-# Libraries (fast corner)
-# ------------------------------------------------------------------
-# The page SRAM has a typical view only, which serves both corners.
-set fast_liberty_files {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-    }
-    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    lappend fast_liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-lappend fast_liberty_files $platform/lib/NLDM/fakeram_256x128.lib $::env(SLICE_FAST_LIB)
+# The page SRAM has a typical view only, which serves every corner.
+set sram_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+set liberty_files      [concat [cell_liberty_files SS] $sram_liberty $::env(SLICE_SLOW_LIB)]
+set fast_liberty_files [concat [cell_liberty_files FF] $sram_liberty $::env(SLICE_FAST_LIB)]
 
 set corner_libraries [dict create slow $liberty_files fast $fast_liberty_files]
 
-proc read_corners {args} {
-    define_corners {*}$args
-    foreach corner $args {
-        foreach lib [dict get $::corner_libraries $corner] {
-            read_liberty -corner $corner $lib
-        }
-    }
+# Only the hand-off views take the typical corner. Other scripts that read
+# these settings are given no typical slice view, so it stays optional.
+if {[info exists ::env(SLICE_TYPICAL_LIB)]} {
+    dict set corner_libraries typical \
+        [concat [cell_liberty_files TT] $sram_liberty $::env(SLICE_TYPICAL_LIB)]
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}

@@ -1,19 +1,19 @@
 # -----------------------------------------------------------------------------
-# views.tcl : slice timing view and parasitics of one corner
+# views.tcl : timing view and parasitics of one level and corner
 # -----------------------------------------------------------------------------
 
-source flow/slice/settings.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
 
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_DIR)
 
 # One corner a session: with several loaded, the fast view took the slow
-# clock-to-output and hid hold misses at the top.
+# clock-to-output and hid hold misses in the level above.
 read_corners $corner
 read_db $build/final.odb
 
-# The top drives these ports itself. A driving cell in the constraints would
-# be counted into every arc of the view, so it is left out here.
+# The level above drives these ports itself. A driving cell in the
+# constraints would be counted into every arc of the view, so it is left out.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
