@@ -80,15 +80,20 @@ $(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb flow/slice/final.tcl
 # ------------------------------------------------------------------
 # Slice views for the top
 # ------------------------------------------------------------------
-SLICE_VIEW_ENV := $(SLICE_LAYOUT_ENV) VIEW_DIR=$(SLICE_VIEWS)
+SLICE_VIEW_ENV := $(SLICE_LAYOUT_ENV) FLOW_LEVEL=slice VIEW_DIR=$(SLICE_VIEWS) \
+                  VIEW_SHIFT_SDC=constraints/rqp_slice_shift.sdc
 
-$(SLICE_VIEWS)/rqp_slice_%.lib $(SLICE_VIEWS)/rqp_slice_%.spef: $(SLICE_FLOW)/final.odb flow/slice/views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/rqp_slice_%.lib $(SLICE_VIEWS)/rqp_slice_%.spef: $(SLICE_FLOW)/final.odb flow/views.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(LAYPNR) -log $(@D)/views_$*.log flow/slice/views.tcl > /dev/null
+	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(LAYPNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/views_$*.log
+	grep -E '^worst slack' $(@D)/views_$*.log
 
-$(SLICE_VIEWS)/rqp_slice.lef $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice.sdc &: $(SLICE_FLOW)/final.odb flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/rqp_slice.lef $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice.sdc $(SLICE_VIEWS)/rqp_slice_shift.sdc &: \
+        $(SLICE_FLOW)/final.odb flow/abstract.tcl $(SLICE_SDC)
 	mkdir -p $(@D)
-	$(SLICE_VIEW_ENV) $(LAYPNR) -log $(@D)/abstract.log flow/slice/abstract.tcl > /dev/null
+	$(SLICE_VIEW_ENV) $(LAYPNR) -log $(@D)/abstract.log flow/abstract.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/abstract.log
 
 check-floorplan-slice: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl
 	$(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \

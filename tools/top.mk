@@ -25,7 +25,7 @@ TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
 # The slice's own rules make its views.
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 
-.PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top
+.PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top views-top handoff
 
 floorplan-top: $(TOP_FLOW)/floorplan.odb
 place-top:     $(TOP_FLOW)/placed.odb
@@ -38,7 +38,7 @@ picture-top:   $(TOP_FLOW)/placed.png $(TOP_FLOW)/final.png
 # ------------------------------------------------------------------
 # Top layout stages
 # ------------------------------------------------------------------
-$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl
+$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl flow/libraries.tcl
 	mkdir -p $(@D)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl > /dev/null
 	grep -E '^(outline|pins at|u_slice)' $(@D)/floorplan.log
@@ -57,7 +57,7 @@ $(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl flow/libraries.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
@@ -68,11 +68,80 @@ $(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/c
 	grep -E '^(worst slack|tns|wiring faults|Design area|scan_en free)|RSZ-0038|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
 
 # KLayout merges the routed DEF with the cells' and the slice's layouts.
-$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) flow/top/gds.py
-	SLICE_LEF=$(SLICE_LEF) SLICE_GDS=$(SLICE_GDS) \
-	    $(PYTHON_EXE) flow/top/gds.py $(TOP_FLOW)/final.def $@ > $(TOP_FLOW)/gds.log 2>&1 \
+$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) flow/gds.py
+	GDS_TOP=rqp_top GDS_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	BLOCK_NAME=rqp_slice BLOCK_LEF=$(SLICE_LEF) BLOCK_GDS=$(SLICE_GDS) \
+	    $(PYTHON_EXE) flow/gds.py $(TOP_FLOW)/final.def $@ > $(TOP_FLOW)/gds.log 2>&1 \
 	    || (cat $(TOP_FLOW)/gds.log; exit 1)
 	tail -4 $(TOP_FLOW)/gds.log
+
+# ------------------------------------------------------------------
+# Top views, one corner a session
+# ------------------------------------------------------------------
+TOP_VIEWS    := $(TOP_BUILD)/views
+VIEW_CORNERS := slow typical fast
+CORNER_VIEWS := $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)
+
+TOP_VIEW_ENV := $(TOP_LAYOUT_ENV) SLICE_TYPICAL_LIB=$(SLICE_VIEWS)/rqp_slice_typical.lib \
+                FLOW_LEVEL=top VIEW_DIR=$(TOP_VIEWS) VIEW_SHIFT_SDC=constraints/rqp_top_shift.sdc
+
+views-top: $(addprefix $(TOP_VIEWS)/rqp_top,.lef .v .sdc _shift.sdc $(CORNER_VIEWS))
+
+$(TOP_VIEWS)/rqp_top_%.lib $(TOP_VIEWS)/rqp_top_%.spef: $(TOP_FLOW)/final.odb $(SLICE_VIEWS)/rqp_slice_%.lib \
+        flow/views.tcl flow/libraries.tcl flow/top/settings.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(TOP_VIEW_ENV) VIEW_CORNER=$* $(TOP_LAYPNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/views_$*.log
+	grep -E '^worst slack' $(@D)/views_$*.log
+
+$(TOP_VIEWS)/rqp_top.lef $(TOP_VIEWS)/rqp_top.v $(TOP_VIEWS)/rqp_top.sdc $(TOP_VIEWS)/rqp_top_shift.sdc &: \
+        $(TOP_FLOW)/final.odb $(SLICE_SLOW_LIB) flow/abstract.tcl flow/libraries.tcl flow/top/settings.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(TOP_VIEW_ENV) $(TOP_LAYPNR) -log $(@D)/abstract.log flow/abstract.tcl > /dev/null
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/abstract.log
+
+# ------------------------------------------------------------------
+# Hand-off set of both levels
+# ------------------------------------------------------------------
+# Each level gives its layout, abstract, netlist, constraints by mode, and
+# Liberty and parasitics by corner. The functional constraints are renamed
+# by their mode on the way.
+HANDOFF := build/handoff
+
+SLICE_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/rqp_slice/rqp_slice,.lef .v _shift.sdc $(CORNER_VIEWS))
+TOP_HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/rqp_top/rqp_top,.lef .v _shift.sdc $(CORNER_VIEWS))
+HANDOFF_FILES       := $(SLICE_HANDOFF_VIEWS) $(HANDOFF)/rqp_slice/rqp_slice.gds $(HANDOFF)/rqp_slice/rqp_slice_func.sdc \
+                       $(TOP_HANDOFF_VIEWS) $(HANDOFF)/rqp_top/rqp_top.gds $(HANDOFF)/rqp_top/rqp_top_func.sdc
+
+copy_file = mkdir -p $(@D) && cp $< $@
+
+handoff: $(HANDOFF)/MANIFEST
+
+$(SLICE_HANDOFF_VIEWS): $(HANDOFF)/rqp_slice/%: $(SLICE_VIEWS)/%
+	$(copy_file)
+
+$(TOP_HANDOFF_VIEWS): $(HANDOFF)/rqp_top/%: $(TOP_VIEWS)/%
+	$(copy_file)
+
+$(HANDOFF)/rqp_slice/rqp_slice.gds: $(SLICE_FLOW)/final.gds
+	$(copy_file)
+
+$(HANDOFF)/rqp_slice/rqp_slice_func.sdc: $(SLICE_VIEWS)/rqp_slice.sdc
+	$(copy_file)
+
+$(HANDOFF)/rqp_top/rqp_top.gds: $(TOP_FLOW)/final.gds
+	$(copy_file)
+
+$(HANDOFF)/rqp_top/rqp_top_func.sdc: $(TOP_VIEWS)/rqp_top.sdc
+	$(copy_file)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	cd $(HANDOFF) && { \
+	    printf '%-34s %10s  %s\n' file bytes sha256; \
+	    for file in $(sort $(HANDOFF_FILES:$(HANDOFF)/%=%)); do \
+	        printf '%-34s %10d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	    done; } > MANIFEST
+	cat $@
 
 # ------------------------------------------------------------------
 # Flat timing, one corner a session
