@@ -13,6 +13,23 @@ SLICE_VIEWS := $(SLICE_BUILD)/views
 TOP_BUILD   := build/rqp_top
 
 # ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# A checkout dates every file anew. Each committed file that a stage reads
+# is stood for by a stamp that is rewritten only when the file's content
+# changes, so a stage is redone when what it reads changes and not when its
+# date does.
+SUMS := build/sums
+sum   = $(1:%=$(SUMS)/%.md5)
+
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------
 SLICE_UNITS := rqp_slice rqp_slice_ctrl rqp_slice_in rqp_alloc rqp_addr rqp_realign \
@@ -25,6 +42,8 @@ SLICE_RTL := $(SLICE_UNITS:%=rtl/%.v)
 TOP_RTL   := $(TOP_UNITS:%=rtl/%.v)
 SLICE_SDC := $(wildcard constraints/rqp_slice_*.sdc)
 TOP_SDC   := $(wildcard constraints/rqp_top_*.sdc)
+SLICE_SETTINGS := flow/slice/settings.tcl flow/libraries.tcl
+TOP_SETTINGS   := flow/top/settings.tcl flow/libraries.tcl
 
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 SLICE_LIBS := $(foreach vt,RVT LVT, \
@@ -61,16 +80,16 @@ views-slice: $(SLICE_FLOW)/final.gds \
 # The router draws no pictures, so the open timer's viewer draws the DEFs.
 picture: $(SLICE_FLOW)/placed.png $(SLICE_FLOW)/routed.png
 
-$(SLICE_FLOW)/placed.png: $(SLICE_FLOW)/placed.odb flow/picture.tcl
+$(SLICE_FLOW)/placed.png: $(SLICE_FLOW)/placed.odb $(call sum,flow/picture.tcl)
 	PICTURE_DEF=$(SLICE_FLOW)/placed.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture.log 2>&1
 
-$(SLICE_FLOW)/routed.png: $(SLICE_FLOW)/final.def flow/picture.tcl
+$(SLICE_FLOW)/routed.png: $(SLICE_FLOW)/final.def $(call sum,flow/picture.tcl)
 	PICTURE_DEF=$(SLICE_FLOW)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(SLICE_FLOW)/picture_routed.log 2>&1
 
 # KLayout merges the routed DEF with the cells' layouts.
-$(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def flow/gds.py
+$(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def $(call sum,flow/gds.py)
 	GDS_TOP=rqp_slice GDS_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    $(PYTHON_EXE) flow/gds.py $(SLICE_FLOW)/final.def $@ > $(SLICE_FLOW)/gds.log 2>&1 \
 	    || (cat $(SLICE_FLOW)/gds.log; exit 1)
