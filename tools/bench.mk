@@ -6,7 +6,7 @@ BENCH_BUILD := build/bench
 BENCH_TESTS := directed random:1 random:2 workload stalls:3 reset:4 review
 
 # The file list follows design.json: RTL, macro and clock-gate models, bench.
-$(BENCH_BUILD)/files.f: design.json
+$(BENCH_BUILD)/files.f: $(call sum,design.json)
 	mkdir -p $(@D)
 	python3 -c "import json; d = json.load(open('design.json')); \
 	    print('\n'.join(d['files'] + ['tb/macros/fakeram_256x128.v', 'tb/macros/fakeregfile_128x64.v', \

@@ -43,7 +43,7 @@ endef
 # alike, so copies with their names are made here, outside the repository.
 CHECK_MODELS := $(CHECK_DIR)/models
 
-$(CHECK_MODELS)/cells.f: $(KIT_GROUPS:%=$(KIT_MODELS)/asap7sc7p5t_%.v) tools/checks.mk
+$(CHECK_MODELS)/cells.f: $(KIT_GROUPS:%=$(KIT_MODELS)/asap7sc7p5t_%.v) $(call sum,tools/checks.mk)
 	mkdir -p $(@D)
 	for group in $(KIT_GROUPS); do \
 	    for flavour in L SL; do \

@@ -10,7 +10,7 @@ EQCHECK := eqcheck
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-$(SLICE_BUILD)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_BUILD)/synth/synth.v: $(call sum,$(SLICE_RTL)) $(call sum,$(SLICE_SDC)) $(call sum,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=rqp_slice \
 	SYNTH_OUT=$(@D) \
@@ -23,7 +23,7 @@ $(SLICE_BUILD)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	    || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(@D)/synth.log
 
-$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP_BUILD)/synth/synth.v: $(call sum,$(TOP_RTL)) $(call sum,$(TOP_SDC)) $(call sum,tools/synth.tcl)
 	mkdir -p $(@D)
 	SYNTH_TOP=rqp_top \
 	SYNTH_OUT=$(@D) \
@@ -42,38 +42,38 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 SLICE_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(SLICE_FLOW) \
                     FLOW_NETLIST=$(SLICE_BUILD)/synth/synth.v
 
-$(SLICE_FLOW)/floorplan.odb: $(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/slice/settings.tcl
+$(SLICE_FLOW)/floorplan.odb: $(SLICE_BUILD)/synth/synth.v $(call sum,flow/slice/floorplan.tcl) $(call sum,$(SLICE_SETTINGS))
 	mkdir -p $(@D)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/floorplan.log flow/slice/floorplan.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/floorplan.log
 	grep -E '^outline' $(@D)/floorplan.log
 
-$(SLICE_FLOW)/pdn.odb: $(SLICE_FLOW)/floorplan.odb flow/slice/pdn.tcl
+$(SLICE_FLOW)/pdn.odb: $(SLICE_FLOW)/floorplan.odb $(call sum,flow/slice/pdn.tcl)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/pdn.log flow/slice/pdn.tcl > /dev/null
 	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
 
-$(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb flow/slice/scan_swap.tcl
+$(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb $(call sum,flow/slice/scan_swap.tcl)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/scan.log flow/slice/scan_swap.tcl > /dev/null
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
-$(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb flow/slice/place.tcl $(SLICE_SDC)
+$(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb $(call sum,flow/slice/place.tcl) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/place.log flow/slice/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|scan chain|port buffers)|GRT-9038|GRT-9011' $(@D)/place.log
 
-$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb flow/slice/cts.tcl flow/slice/settings.tcl $(SLICE_SDC)
+$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/cts.log flow/slice/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area)|CTS-0901|RSZ-0032' $(@D)/cts.log
 
 # The global route stops on overflow by itself; edges over the held-back
 # share of a layer are only told (GRT-9010).
-$(SLICE_FLOW)/final.odb $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v &: $(SLICE_FLOW)/cts.odb flow/slice/route.tcl
+$(SLICE_FLOW)/final.odb $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v &: $(SLICE_FLOW)/cts.odb $(call sum,flow/slice/route.tcl)
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/route.log flow/slice/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
 	grep -E 'GRT-9010|GRT-9011|RCX-091[01]|DPL-0001|DRT-9903|DRT-9905' $(@D)/route.log
 
-$(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb flow/slice/final.tcl $(SLICE_SDC)
+$(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb $(call sum,flow/slice/final.tcl) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/final.log flow/slice/final.tcl > /dev/null
 	grep -E '^(mean clock|worst slack|tns|Design area|Setup is met)' $(@D)/final.log
 
@@ -83,24 +83,24 @@ $(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb flow/slice/final.tcl
 SLICE_VIEW_ENV := $(SLICE_LAYOUT_ENV) FLOW_LEVEL=slice VIEW_DIR=$(SLICE_VIEWS) \
                   VIEW_SHIFT_SDC=constraints/rqp_slice_shift.sdc
 
-$(SLICE_VIEWS)/rqp_slice_%.lib $(SLICE_VIEWS)/rqp_slice_%.spef: $(SLICE_FLOW)/final.odb flow/views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/rqp_slice_%.lib $(SLICE_VIEWS)/rqp_slice_%.spef: $(SLICE_FLOW)/final.odb $(call sum,flow/views.tcl) $(call sum,$(SLICE_SDC))
 	mkdir -p $(@D)
 	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(LAYPNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/views_$*.log
 	grep -E '^worst slack' $(@D)/views_$*.log
 
 $(SLICE_VIEWS)/rqp_slice.lef $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice.sdc $(SLICE_VIEWS)/rqp_slice_shift.sdc &: \
-        $(SLICE_FLOW)/final.odb flow/abstract.tcl $(SLICE_SDC)
+        $(SLICE_FLOW)/final.odb $(call sum,flow/abstract.tcl) $(call sum,$(SLICE_SDC))
 	mkdir -p $(@D)
 	$(SLICE_VIEW_ENV) $(LAYPNR) -log $(@D)/abstract.log flow/abstract.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/abstract.log
 
-check-floorplan-slice: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl
+check-floorplan-slice: $(SLICE_FLOW)/placed.odb $(call sum,flow/check_floorplan.tcl)
 	$(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
 	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan.log flow/check_floorplan.tcl
 
 # The bad case must fail the check; a pass here is the failure.
-check-floorplan-bad: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl tests/cases/floorplan_rotated_macro.tcl
+check-floorplan-bad: $(SLICE_FLOW)/placed.odb $(call sum,flow/check_floorplan.tcl) $(call sum,tests/cases/floorplan_rotated_macro.tcl)
 	if $(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
 	    CHECK_EDIT=tests/cases/floorplan_rotated_macro.tcl \
 	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan_bad.log flow/check_floorplan.tcl; then \
@@ -117,7 +117,7 @@ check-floorplan-bad: $(SLICE_FLOW)/placed.odb flow/check_floorplan.tcl tests/cas
 # off both sides and scan_en is held low.
 EQ_DIR := $(abspath $(shell realpath -m $(SLICE_BUILD)))/eqcheck
 
-eqcheck-slice: $(SLICE_FLOW)/placed.odb tools/eqcheck_job.yaml
+eqcheck-slice: $(SLICE_FLOW)/placed.odb $(call sum,tools/eqcheck_job.yaml)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top rqp_slice $(SLICE_LIBS:%=--lib %) \
 	    -G SKID_DEPTH=$(SKID_DEPTH) --remove-port scan_out \

@@ -38,37 +38,37 @@ picture-top:   $(TOP_FLOW)/placed.png $(TOP_FLOW)/final.png
 # ------------------------------------------------------------------
 # Top layout stages
 # ------------------------------------------------------------------
-$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl flow/libraries.tcl
+$(TOP_FLOW)/floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) $(call sum,flow/top/floorplan.tcl) $(call sum,$(TOP_SETTINGS))
 	mkdir -p $(@D)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/floorplan.log flow/top/floorplan.tcl > /dev/null
 	grep -E '^(outline|pins at|u_slice)' $(@D)/floorplan.log
 
-$(TOP_FLOW)/pdn.odb: $(TOP_FLOW)/floorplan.odb flow/top/pdn.tcl
+$(TOP_FLOW)/pdn.odb: $(TOP_FLOW)/floorplan.odb $(call sum,flow/top/pdn.tcl)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/pdn.log flow/top/pdn.tcl > /dev/null
 	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
 
-$(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb flow/top/scan_swap.tcl
+$(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb $(call sum,flow/top/scan_swap.tcl)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/scan.log flow/top/scan_swap.tcl > /dev/null
 	grep -E '^scan swap' $(@D)/scan.log
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
-$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb flow/top/place.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
+$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb $(call sum,flow/top/place.tcl) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb flow/top/cts.tcl flow/top/settings.tcl flow/libraries.tcl $(TOP_SDC) $(TOP_REPAIR_SETTINGS)
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(call sum,flow/top/cts.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
 
-$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb flow/top/route.tcl $(TOP_REPAIR_SETTINGS)
+$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb $(call sum,flow/top/route.tcl) $(call sum,$(TOP_REPAIR_SETTINGS))
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
 	grep -E '^(worst slack|tns|wiring faults|Design area|scan_en free)|RSZ-0038|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
 
 # KLayout merges the routed DEF with the cells' and the slice's layouts.
-$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) flow/gds.py
+$(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.def $(SLICE_GDS) $(call sum,flow/gds.py)
 	GDS_TOP=rqp_top GDS_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	BLOCK_NAME=rqp_slice BLOCK_LEF=$(SLICE_LEF) BLOCK_GDS=$(SLICE_GDS) \
 	    $(PYTHON_EXE) flow/gds.py $(TOP_FLOW)/final.def $@ > $(TOP_FLOW)/gds.log 2>&1 \
@@ -88,14 +88,14 @@ TOP_VIEW_ENV := $(TOP_LAYOUT_ENV) SLICE_TYPICAL_LIB=$(SLICE_VIEWS)/rqp_slice_typ
 views-top: $(addprefix $(TOP_VIEWS)/rqp_top,.lef .v .sdc _shift.sdc $(CORNER_VIEWS))
 
 $(TOP_VIEWS)/rqp_top_%.lib $(TOP_VIEWS)/rqp_top_%.spef: $(TOP_FLOW)/final.odb $(SLICE_VIEWS)/rqp_slice_%.lib \
-        flow/views.tcl flow/libraries.tcl flow/top/settings.tcl $(TOP_SDC)
+        $(call sum,flow/views.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC))
 	mkdir -p $(@D)
 	$(TOP_VIEW_ENV) VIEW_CORNER=$* $(TOP_LAYPNR) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/views_$*.log
 	grep -E '^worst slack' $(@D)/views_$*.log
 
 $(TOP_VIEWS)/rqp_top.lef $(TOP_VIEWS)/rqp_top.v $(TOP_VIEWS)/rqp_top.sdc $(TOP_VIEWS)/rqp_top_shift.sdc &: \
-        $(TOP_FLOW)/final.odb $(SLICE_SLOW_LIB) flow/abstract.tcl flow/libraries.tcl flow/top/settings.tcl $(TOP_SDC)
+        $(TOP_FLOW)/final.odb $(SLICE_SLOW_LIB) $(call sum,flow/abstract.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC))
 	mkdir -p $(@D)
 	$(TOP_VIEW_ENV) $(TOP_LAYPNR) -log $(@D)/abstract.log flow/abstract.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/abstract.log
@@ -146,7 +146,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 # ------------------------------------------------------------------
 # Flat timing, one corner a session
 # ------------------------------------------------------------------
-$(TOP_FLOW)/flat_%.rpt: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice_%.spef flow/top/flat.tcl
+$(TOP_FLOW)/flat_%.rpt: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice_%.spef $(call sum,flow/top/flat.tcl)
 	$(TOP_LAYOUT_ENV) FLAT_CORNER=$* SLICE_NETLIST=$(SLICE_VIEWS)/rqp_slice.v \
 	    SLICE_SPEF=$(SLICE_VIEWS)/rqp_slice_$*.spef \
 	    $(TOP_LAYPNR) -log $(TOP_FLOW)/flat_$*.log flow/top/flat.tcl > /dev/null
@@ -158,7 +158,7 @@ $(TOP_FLOW)/flat_%.rpt: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_V
 # The router draws no pictures, so the open tool's viewer draws the DEFs. At
 # 800 pixels across the die a cell row is under a pixel and the viewer leaves
 # the cells out, so the picture is drawn three times as wide and scaled down.
-$(TOP_FLOW)/%.png: $(TOP_FLOW)/%.def flow/top/picture.tcl
+$(TOP_FLOW)/%.png: $(TOP_FLOW)/%.def $(call sum,flow/top/picture.tcl)
 	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$(TOP_FLOW)/$*_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOP_THREADS) -no_splash -exit flow/top/picture.tcl > $(TOP_FLOW)/picture_$*.log 2>&1
 	convert $(TOP_FLOW)/$*_full.png -resize 800x $@
