@@ -41,7 +41,7 @@ proc microns {value} {
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
+    -max_skew $clock_tree_skew \
     -no_inverters
 
 # The root of clk is the first cell from the pin that drives more than one

@@ -109,6 +109,12 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_max_skew     25
+
+# The tree builder is given less than the routed tree may have. Asked for
+# 25 ps, it left 26.7 ps over the registers and SRAM clock pins after
+# routing (slow corner), with the slices' registers 13 to 14 ps late. Asked
+# for 18 ps, it left 20.4 ps, with the slices within 6 ps of the top's mean.
+set clock_tree_skew    18
 set scan_leaf_band     10.0
 
 # ------------------------------------------------------------------
