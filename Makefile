@@ -118,14 +118,14 @@ ci: ci-flow early-slice early-top
 # Sign-off
 # ------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command on the slice
-# and on the top, then the project's own checks. Outside CI.
+# and on the top, the hand-off set, and the project's own checks. Outside CI.
 .PHONY: signoff signoff-slice signoff-top signoff-record
 
 # The recorded figures (runs/signoff.csv) that each later run is held to
 SIGNOFF_RECORD ?=
 
-signoff: signoff-slice signoff-top
-	$(MAKE) own-checks check-flat-timing check-ir-sum
+signoff: signoff-slice signoff-top handoff
+	$(MAKE) own-checks
 
 # Writes runs/signoff.csv anew, to be committed after a change that moves it
 signoff-record:

@@ -121,7 +121,10 @@ set scan_leaf_band     10.0
 # Timing repair
 # ------------------------------------------------------------------
 set setup_margin   0
-set hold_margin    5
+# Flat timing with the slices sets the ports' reference arrival about 12 ps
+# earlier than the top alone, which the input ports' hold loses. With 5 ps
+# here the descriptor inputs read -0.1 ps flat at FF; with 15 ps, +2.8 ps.
+set hold_margin    15
 
 # ------------------------------------------------------------------
 # Routing and fill
