@@ -105,9 +105,9 @@ M2    high      An INIT answer could reach the host before an       Slice comman
 M3    high      A tail-line hold of only the early stages let the   The tail line holds the whole slice pipeline  ``rqp_pipeline.m``,
                 packet ahead leave while the next one decided on a  for one cycle.                                ``+test=directed``
                 stale cursor (protocol model).
-C1    medium    The spine crossing count left out the page rows     Open. Pre-mux each bank pair in its channel   runs/top-route-2.rst (when routed)
-                that cross the inner SRAMs to reach the page mux,   or add spine height, decided from the top's
-                which takes the count over a page SRAM to about     detailed routing.
+C1    medium    The spine crossing count left out the page rows     Closed without either change: the top routes  runs/top-route-2.rst,
+                that cross the inner SRAMs to reach the page mux,   with no marker, and its tightest gcell asks   runs/top-route-3.rst
+                which takes the count over a page SRAM to about     for 123% of what detailed routing can fill.
                 1,800 to 2,050 wires against 1,698 tracks at 60%.
 C2    medium    The placed block has about 145,000 cells against    Open. The budget is restated by part in the   ``check-cells`` (listed miss)
                 about 119,000 planned, and the placed top is over   specification; nothing is added or cut for

@@ -442,10 +442,14 @@ the layout. The 12 chains are listed below.
 ==========  ======  =====  ==============================================  ===========================
 Level       Chains  Clock  Flops                                           Stitched
 ==========  ======  =====  ==============================================  ===========================
-Slice       2       clk    4,257 each (runs/slice-route-1.rst)             leaf by leaf after the tree
-Top         3       clk    3,380, 3,380 and 3,379 (runs/top-place-1.rst)   by location after placement
-Top         1       pclk   90 (runs/top-place-1.rst)                       by location after placement
+Slice       2       clk    4,259 each                                      leaf by leaf after the tree
+Top         3       clk    3,386, 3,386 and 3,385                          leaf by leaf after the tree
+Top         1       pclk   90                                              leaf by leaf after the tree
 ==========  ======  =====  ==============================================  ===========================
+
+The flop counts are those of the routed netlists (runs/top-route-3.rst),
+counted by the scan check, which also shifts a pattern through all twelve
+chains of the top, eight of them through the slices (``check-scan-top``).
 
 6.2 Reset structure
 -------------------
@@ -823,3 +827,28 @@ four-entry completion holds per slice (5,976 of its 9,065 registers). Nothing
 was padded or cut to meet the plan. The placed top is over the 30,000-cell
 ceiling. The power figures are to be replaced by the sustained workload's
 activity on the routed design.
+
+11 Hand-off
+===========
+
+``make handoff`` builds both levels from the repository and gathers the set
+that an integrator takes into ``build/handoff``, with a list of each file's
+size and SHA-256 sum. The files of each level are listed below.
+
+=========================  ==================================================================
+File                       Content
+=========================  ==================================================================
+``LEVEL.gds``              routed layout merged with the cells' layouts, and the top with the slice's
+``LEVEL.lef``              abstract with pins and obstructions of the routing layers
+``LEVEL.v``                routed netlist without fill cells
+``LEVEL_func.sdc``         functional constraints as the timer wrote them
+``LEVEL_shift.sdc``        shift-mode constraints as the timer wrote them
+``LEVEL_CORNER.lib``       timing view at slow, typical and fast, one corner a session
+``LEVEL_CORNER.spef``      parasitics at slow, typical and fast
+=========================  ==================================================================
+
+The timing views are written from the functional constraints without their
+driving cell, because the driving cell would be counted into every arc of
+the view. They leave ``scan_en`` free, so its setup arc carries the depth of
+its buffer tree. The page SRAMs and register files are empty cells in the
+layouts, because the kit has no layout for them.
