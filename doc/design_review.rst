@@ -125,8 +125,8 @@ C5    low       The flow times ``scan_en`` at 1 GHz although it is  Sign-off hol
 C6    low       Length 0 and short packets met three rules for the  One rule: lines are counted over the bytes    ``+test=directed``
                 number of host lines that disagree.                 carried within the length, and none for no
                                                                     byte.
-C7    low       The top's IR estimate left out the spine's own      Open. The static drop is measured from the    static IR-drop runs (not run)
-                power, halving the margin shown.                    workload's power.
+C7    low       The top's IR estimate left out the spine's own      Closed. Measured from the workload's power,   runs/signoff-2.rst
+                power, halving the margin shown.                    the drops add to 2.64% of the 3%.
 C8    none      The write merge as built was worked through at      None.                                         ``+test=stalls``,
                 full rate with stalls and four-entry completion                                                   ``+test=workload``
                 holds; no fault was found.

@@ -646,10 +646,12 @@ pin to a root at the centre of the sinks, 24 um west of the die centre, and
 branches from there to the four slice clock pins in the middle of each
 control group and to the spine's registers. The slice clock pins are sinks
 that carry the slice's insertion delay from its timing view, and the page
-SRAMs' clock pins are ordinary sinks. In runs/top-place-1.rst the slices'
-registers arrive from 16 ps before to 2 ps after the mean of the top's
-registers at SS (8 ps before to 5 ps after at FF), and the page SRAMs within
-9 ps of it. ``pclk`` has a small tree at the west end only.
+SRAMs' clock pins are ordinary sinks. The tree builder is asked for 18 ps of
+skew, so that the routed tree stays under 25 ps. In the routed top
+(runs/signoff-2.rst) the top's registers and SRAM clock pins spread over
+19.3 ps at SS and 17.2 ps at FF around a mean of 439 and 258 ps, and the
+slices' registers arrive from 2.3 ps before to 3.1 ps after that mean at SS
+(1.9 to 0.8 ps before at FF). ``pclk`` has a small tree at the west end only.
 
 The slice's tree starts at its ``clk`` pin in the middle of the south edge,
 with a skew limit of 25 ps. The 22 stage clock gates stand near the root, each
@@ -791,9 +793,11 @@ straps is about 2.7% (est.). The 2.5% share and a feed pitch of 45 um or less
 for each rail cover it, and the measured die brings the density down to about
 2.4 W/mm2 over the die and 3.3 W/mm2 in a slice (est.). The drop estimated at
 placement of the top, with 40 mW a slice and 5 mW an SRAM, is 1.32% on VDD
-and 1.81% on VSS (est., runs/top-place-1.rst). No static IR-drop run of either
-level exists yet. It takes 3 mW for each ``fakeregfile_128x64`` and 5 mW for
-each ``fakeram_256x128``.
+and 1.81% on VSS (est., runs/top-place-1.rst), with 3 mW for each
+``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``. The sign-off
+runs on the workload's activity measure 0.41% in the slice and 2.23% at the
+top, and the own check adds them to 2.30% on VDD and 2.64% on VSS (est.,
+runs/signoff-2.rst).
 
 10.6 Cells, threshold voltage and power
 ---------------------------------------

@@ -27,6 +27,8 @@ top-route-1      top stopped in repair on global routes   -173.9    n/a       -1
 top-route-2      top routed, GDS, flat timing             +53.8     0         +8.2    0         0        6,879 um2 spine cells
 slice-signoff-1  slice routed, sign-off by group          +16.0     0         +12.9   0         0        6,732 um2 cells, 58%
 signoff-1        whole sign-off, both levels              +49.7     0         +6.3    0         2 rules  slice PASS, top FAIL (structure, drc)
+top-route-3      top rebuilt, tree at 18 ps, hold 15 ps   +64.7     0         +15.1   0         0        6,707 um2 spine cells
+signoff-2        whole sign-off, both levels              +66.6     0         +12.2   0         2 rules  slice PASS, top OPEN (drc, tool rows)
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -42,3 +44,7 @@ The records are:
 * ``slice-signoff-1.rst``: the slice's port buffers, grid and sign-off by group.
 * ``signoff-1.rst``: the first whole sign-off of both levels; its figures
   are in ``signoff.csv``, which ``make signoff-record`` writes.
+* ``top-route-3.rst``: the top's clock tree bound and hold margin after the
+  first sign-off.
+* ``signoff-2.rst``: the second whole sign-off of both levels, with the own
+  checks and the placement of the top's drc markers.

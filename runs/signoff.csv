@@ -19,16 +19,16 @@ rqp_top,bench_first_write_latency,11
 rqp_top,bench_ingress_permille,1000
 rqp_top,bench_ingress_permille_headroom2,511
 rqp_top,bench_ingress_permille_many_queues,986
-rqp_top,cell_area_um2,6879.38
+rqp_top,cell_area_um2,6706.54
 rqp_top,core_area_um2,35189
 rqp_top,die_area_um2,85854.2
 rqp_top,excepted_endpoints,336
 rqp_top,exceptions,8
-rqp_top,hold_slack_ns,0.006284
+rqp_top,hold_slack_ns,0.012239
 rqp_top,max_delays_ns,1
 rqp_top,period_ns,1
-rqp_top,power_mw,271.442
-rqp_top,setup_slack_ns,0.049711
+rqp_top,power_mw,271.151
+rqp_top,setup_slack_ns,0.06664
 rqp_top,synth_cells,27470
 rqp_top,timed_endpoints,49550
-rqp_top,wire_length_um,1.02636e+06
+rqp_top,wire_length_um,1.02124e+06
