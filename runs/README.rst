@@ -48,3 +48,5 @@ The records are:
   first sign-off.
 * ``signoff-2.rst``: the second whole sign-off of both levels, with the own
   checks and the placement of the top's drc markers.
+* ``mutants-1.rst``: the five surviving mutants, two new bench cases that
+  kill two of them, and why the other three are not observable.

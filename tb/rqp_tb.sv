@@ -3031,6 +3031,99 @@ module rqp_tb;
     read_register(counter_address(1, 1));
   endtask
 
+  // While hw_ready is low, one-line packets of one slice wait in the ingress
+  // register and its skid, the spine stage, four slice stages, the slice's
+  // write skid and output register, the pair's head and skid, the merge stage,
+  // and the output register and its skid.
+  localparam int SLICE_SKID_DEPTH = 4;
+  localparam int HELD_BEHIND_HOST = 2 + 1 + 4 + (SLICE_SKID_DEPTH + 1) + 2 + 1 + 2;
+
+  // Write skids full before the ingress stops
+  task automatic buffer_skids_fill();
+    for (int slice = 0; slice < 4; slice++) begin
+      int queue;
+      int taken;
+      queue = 256 * slice + 150;
+      open_queue(queue, 6, 1024, 0);
+      wait_settled();
+      wait_cycles(40);
+
+      hw_mode = READY_LOW;
+      wait_cycles(4);
+      start_measure();
+      repeat (HELD_BEHIND_HOST + 8)
+        send(queue, 64);
+      wait_cycles(80);
+      measure_on = 0;
+      taken = measure_beats;
+      if (taken != HELD_BEHIND_HOST)
+        fail($sformatf("slice %0d took %0d one-line packets while hw_ready was low, expected %0d with every skid full",
+                       slice, taken, HELD_BEHIND_HOST));
+
+      hw_mode = READY_ALWAYS;
+      wait_sent();
+      drain();
+      host_manual(queue);
+    end
+  endtask
+
+  // Descriptor FIFO entry freed by a starved refill
+  // Start beats read bank 0 in every cycle, so the first refill is written in
+  // cycle t + 11, the latest allowed, and leaves the FIFO in cycle t + 12. The
+  // fourth descriptor taken in that cycle leaves three entries in use, so the
+  // fifth must be taken in cycle t + 13.
+  task automatic descriptor_entry_freed();
+    int     posted [5];
+    int     posts [5];
+    longint first;
+    longint taken [2];
+    wait_settled();
+    wait_cycles(40);
+
+    // Two rows of bank 0 in turn
+    for (int round = 0; round < 40; round++) begin
+      send(200, 1, 0);
+      send(204, 1, 0);
+    end
+    wait_cycles(12);
+
+    // Three descriptors into the empty FIFO
+    for (int i = 0; i < 5; i++) begin
+      posted[i] = 8 + 4 * i;
+      posts[i] = host_posted[posted[i]];
+    end
+    for (int i = 0; i < 3; i++)
+      queue_page(posted[i]);
+    while (host_posted[posted[0]] == posts[0]) begin
+      @(posedge clk);
+      #0.01;
+    end
+    first = last_desc_cycle;
+
+    // Fourth in the cycle of the pop, fifth behind it
+    while (cycle < first + 11) begin
+      @(posedge clk);
+      #0.01;
+    end
+    queue_page(posted[3]);
+    queue_page(posted[4]);
+    taken = '{-1, -1};
+    for (int k = 0; k < 40 && taken[1] < 0; k++) begin
+      @(posedge clk);
+      #0.01;
+      for (int i = 0; i < 2; i++)
+        if (taken[i] < 0 && host_posted[posted[3 + i]] > posts[3 + i])
+          taken[i] = cycle;
+    end
+    for (int i = 0; i < 2; i++)
+      if (taken[i] != first + 12 + i)
+        fail($sformatf("descriptor offered in cycle t + %0d %s, with at most three in the FIFO", 12 + i,
+                       taken[i] < 0 ? "not taken" : $sformatf("taken in cycle t + %0d", taken[i] - first)));
+
+    wait_sent();
+    drain();
+  endtask
+
   task automatic test_corners();
     corner_descriptor_burst();
     corner_entry_after_reset();
@@ -3038,6 +3131,8 @@ module rqp_tb;
     corner_reset_held_completions();
     corner_response_behind_writes();
     corner_long_counter();
+    buffer_skids_fill();
+    descriptor_entry_freed();
   endtask
 
   // ===========================================================================

@@ -48,7 +48,7 @@ page SRAMs rest on their typical-only views and are estimates.
 | Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.41%, top 2.23%, sum 2.64% on VSS (estimates, typical-only macro views) | signoff-2 |
 | Cells per slice | 26,000 planned | 22,308 synthesized (SKID_DEPTH 4), 28,238 routed | signoff-2 |
 | Cells at the top | 15,000 planned | 27,470 synthesized, 42,048 routed (over twice the plan, listed) | signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 and 19, slice 28 and 20 | signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the three survivors are not observable at the ports) | mutants-1 |
 | Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | signoff-2 |
 
 ## Building
