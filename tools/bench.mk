@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 BENCH_BUILD := build/bench
-BENCH_TESTS := directed random:1 random:2 workload stalls:3 reset:4 review
+BENCH_TESTS := directed random:1 random:2 workload stalls:3 reset:4 review corners:6
 
 # The file list follows design.json: RTL, macro and clock-gate models, bench.
 $(BENCH_BUILD)/files.f: $(call sum,design.json)
