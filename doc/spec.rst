@@ -11,8 +11,8 @@ queues. The NIC carries two of them, one per port. Each queue owns host pages
 cut into power-of-two strides, and each packet claims whole strides from its
 queue's cursor. The block is built in ASAP7 at 1.0 GHz as one top level,
 ``rqp_top``, which holds the spine logic, four page SRAMs and four instances of
-one hardened placement slice, ``rqp_slice``. It has 28 SRAM macros and about
-145,000 cells as placed (est., section 10.6).
+one hardened placement slice, ``rqp_slice``. It has 28 SRAM macros and
+155,000 cells as routed (section 10.6).
 
 Measured figures name the run record that holds them (runs/NAME.rst). Figures
 marked (est.) rest on an estimate or on the typical-only timing views of the
@@ -816,7 +816,8 @@ Cells, top             27,500 synthesized        27,100 with 9,065 registers (ru
                                                  registers in runs/top-place-1.rst
 Cells, top             48,000 placed             48,031 with the repeaters of the broadcast and merge
                                                  lanes (runs/top-place-1.rst)
-Cells, total           145,000 placed (est.)     4 x 24,161 + 48,031
+Cells, routed          155,000                   4 x 28,238 in the slices and 42,048 at the top, fill
+                                                 and taps left out (runs/signoff-2.rst)
 Cell ceiling           52,000 and 30,000         a slice and the top, twice the first plan
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
