@@ -128,6 +128,9 @@ if vias == 0:
     print("error: no via cells, the DEF's vias were lost")
     errors += 1
 
-merged.write(gds_file)
+# Without dates in the stream, a rebuild from the same DEF gives the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"wrote {gds_file}")
 sys.exit(1 if errors else 0)

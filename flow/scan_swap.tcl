@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# scan_swap.tcl : replace every flop with its scan twin
+# scan_swap.tcl : replace every flop of a level with its scan twin
 # -----------------------------------------------------------------------------
 
-source flow/slice/settings.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
 
 read_db $build/pdn.odb
 
