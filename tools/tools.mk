@@ -52,8 +52,8 @@ $(SLICE_FLOW)/pdn.odb: $(SLICE_FLOW)/floorplan.odb $(call sum,flow/slice/pdn.tcl
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/pdn.log flow/slice/pdn.tcl > /dev/null
 	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
 
-$(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb $(call sum,flow/slice/scan_swap.tcl)
-	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/scan.log flow/slice/scan_swap.tcl > /dev/null
+$(SLICE_FLOW)/scan.odb: $(SLICE_FLOW)/pdn.odb $(call sum,flow/scan_swap.tcl)
+	$(SLICE_LAYOUT_ENV) FLOW_LEVEL=slice $(LAYPNR) -log $(@D)/scan.log flow/scan_swap.tcl > /dev/null
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
 $(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb $(call sum,flow/slice/place.tcl) $(call sum,$(SLICE_SDC))

@@ -47,8 +47,8 @@ $(TOP_FLOW)/pdn.odb: $(TOP_FLOW)/floorplan.odb $(call sum,flow/top/pdn.tcl)
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/pdn.log flow/top/pdn.tcl > /dev/null
 	! grep -E '^\[(ERROR|WARNING) (PSM|PDN)' $(@D)/pdn.log
 
-$(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb $(call sum,flow/top/scan_swap.tcl)
-	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/scan.log flow/top/scan_swap.tcl > /dev/null
+$(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb $(call sum,flow/scan_swap.tcl)
+	$(TOP_LAYOUT_ENV) FLOW_LEVEL=top $(TOP_LAYPNR) -log $(@D)/scan.log flow/scan_swap.tcl > /dev/null
 	grep -E '^scan swap' $(@D)/scan.log
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
