@@ -12,6 +12,8 @@ the top of runs/top-route-3.rst, the whole sign-off command on each with
 ``--record``, the hand-off set and the own checks. The figures went to
 runs/signoff.csv. The slice took 28 minutes and the top 85, of which drc took
 72. The layout of the top is shown in runs/top-route-3.png.
+The streams were later written again without dates (commit 984c820), and
+KLayout's layout comparison finds both equal to the streams judged here.
 
 The slice gave SIGNOFF PASS. The top gave SIGNOFF OPEN: 28 checks passed and
 drc failed only on the two rules that stand in the pending list with a tool
