@@ -9,6 +9,7 @@ module scan_top_tb;
   // Ports
   // ===========================================================================
 
+  // Both clock domains shift on one clock, as a tester drives them.
   logic                shift_clock = 1'b0;
   wire                 clk = shift_clock;
   wire                 pclk = shift_clock;
@@ -46,7 +47,6 @@ module scan_top_tb;
 
   rqp_top dut (.*);
 
-  // Both clock domains shift on one clock, as a tester drives them.
   `include "scan_shift.svh"
 
 endmodule
