@@ -95,7 +95,7 @@ $(SLICE_FLOW)/final.gds: $(SLICE_FLOW)/final.def $(call sum,flow/gds.py)
 	    || (cat $(SLICE_FLOW)/gds.log; exit 1)
 	tail -3 $(SLICE_FLOW)/gds.log
 
-check-floorplan: check-floorplan-slice check-floorplan-bad
+check-floorplan: check-floorplan-slice check-floorplan-bad check-floorplan-moved-pin
 
 # ------------------------------------------------------------------
 # Landing checks

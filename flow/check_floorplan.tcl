@@ -28,10 +28,11 @@ set core [$block getCoreArea]
 # ------------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------------
-set die_width  [microns [$die dx]]
-set die_height [microns [$die dy]]
-if {abs($die_width / $die_height - $aspect_ratio) > 0.01 * $aspect_ratio} {
-    fail [format "outline %.2f x %.2f um is not %.1f:1" $die_width $die_height $aspect_ratio]
+set measured_width  [microns [$die dx]]
+set measured_height [microns [$die dy]]
+if {abs($measured_width - $die_width) > 0.001 || abs($measured_height - $die_height) > 0.001} {
+    fail [format "outline %.3f x %.3f um is not the frozen %.2f x %.2f um" \
+        $measured_width $measured_height $die_width $die_height]
 }
 
 set used 0.0
@@ -170,6 +171,21 @@ foreach term [$block getBTerms] {
         fail "$name is on $layer, outside $pin_layers"
     }
     set pin_x($name) [expr {($x0 + $x1) / 2}]
+}
+
+# Frozen positions: the pins in floorplan order, each on the track nearest
+# its place along the edge, alternating between the pin layers.
+set ordered [lsort -real -stride 2 -index 1 [array get pin_x]]
+if {[llength $ordered] / 2 != $pin_count} {
+    fail "[expr {[llength $ordered] / 2}] signal pins against the frozen $pin_count"
+}
+set index 0
+foreach {name x} $ordered {
+    set expected [expr {$corner_keepout + $index * $pin_pitch}]
+    if {abs([microns $x] - $expected) > 0.05} {
+        fail [format "%s stands at %.3f um, off its frozen place at %.3f um" $name [microns $x] $expected]
+    }
+    incr index
 }
 
 # Lane order: each byte lane west of the next, lanes 0 to 31 west and

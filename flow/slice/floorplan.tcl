@@ -22,7 +22,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------
 # Every flop is counted at the area of its scan twin, since the swap comes
-# after the floorplan and the core must hold 53% with scan cells in.
+# after the floorplan and the core must hold them at the starting utilization.
 set db [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
@@ -41,32 +41,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-set tap_master [$db findMaster $tap_cell]
-set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set rows        [expr {int(round(($die_height - 2.0 * $core_margin) / $row_height))}]
+set sites       [expr {int(round(($die_width - 2.0 * $core_margin) / $site_width))}]
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 
 # Taps: one per row at each end and one every tap distance, in alternate rows
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-    set core_width  [expr {$aspect_ratio * $core_height}]
-    set rows        [expr {int($core_height / $row_height)}]
-    set taps        [expr {$rows * (2 + $core_width / $tap_distance / 2.0)}]
-    set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+set tap_master [$db findMaster $tap_cell]
+set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set taps       [expr {$rows * (2 + $core_width / $tap_distance / 2.0)}]
+set filled     [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% filled" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $filled}]]
+if {$filled > $utilization + 0.01} {
+    error [format "the netlist fills %.1f%% of the frozen core, over the starting %.0f%%" \
+        [expr {100 * $filled}] [expr {100 * $utilization}]]
 }
-
-# The die is 2:1, the core lies inside it by the margin on every side.
-set die_height  [expr {(6.0 * $core_margin + sqrt(36.0 * $core_margin ** 2 \
-                    - 8.0 * (4.0 * $core_margin ** 2 - $core_area))) / 4.0}]
-set rows        [expr {int(ceil(($die_height - 2.0 * $core_margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $core_margin}]
-set die_width   [expr {$aspect_ratio * $die_height}]
-set sites       [expr {int(($die_width - 2.0 * $core_margin) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $core_margin}]
-
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -192,12 +183,13 @@ set track_pitch(M3)  0.036
 set track_offset(M5) 0.012
 set track_pitch(M5)  0.048
 
-set first [expr {$corner_keepout}]
-set step  [expr {($die_width - 2.0 * $corner_keepout) / ([llength $pin_order] - 1)}]
+if {[llength $pin_order] != $pin_count} {
+    error "[llength $pin_order] ports against the frozen $pin_count pins"
+}
 set index 0
 foreach name $pin_order {
     set layer  [lindex $pin_layers [expr {$index % 2}]]
-    set x      [expr {$first + $index * $step}]
+    set x      [expr {$corner_keepout + $index * $pin_pitch}]
     set track  [expr {round(($x - $track_offset($layer)) / $track_pitch($layer))}]
     set x      [expr {$track_offset($layer) + $track * $track_pitch($layer)}]
     place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary

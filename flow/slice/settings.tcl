@@ -32,6 +32,10 @@ set sdc_func  constraints/rqp_slice_func.sdc
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
+# The outline and pins were frozen with the RTL. A netlist that no longer
+# fits the outline at the starting utilization stops the floorplan.
+set die_width      156.06
+set die_height     78.03
 set utilization    0.53
 set aspect_ratio   2.0
 set core_margin    1.08
@@ -53,7 +57,9 @@ set tap_distance   25
 # Pins
 # ------------------------------------------------------------------
 set pin_layers     {M3 M5}
+set pin_count      1576
 set corner_keepout 2.0
+set pin_pitch      [expr {(156.06 - 2 * 2.0) / (1576 - 1)}]
 
 # ------------------------------------------------------------------
 # Routing
