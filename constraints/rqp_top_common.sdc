@@ -52,16 +52,25 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # ------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# A flat run with the slices names the top's own reference register, since
+# the slices' registers would otherwise move the mean that the ports count from.
+proc port_reference {clock} {
+    if {[info exists ::port_reference_pin($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::port_reference_pin($clock)]]
+    }
+    at_mean_arrival $clock
+}
+
 proc port_budget {clock budget ports} {
     set inputs  [get_ports -quiet $ports -filter "direction == input"]
     set outputs [get_ports -quiet $ports -filter "direction == output"]
     if {[llength $inputs]} {
-        set_input_delay  {*}[at_mean_arrival $clock] -max $budget $inputs
-        set_input_delay  {*}[at_mean_arrival $clock] -min 0       $inputs
+        set_input_delay  {*}[port_reference $clock] -max $budget $inputs
+        set_input_delay  {*}[port_reference $clock] -min 0       $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}[at_mean_arrival $clock] -max $budget $outputs
-        set_output_delay {*}[at_mean_arrival $clock] -min 0       $outputs
+        set_output_delay {*}[port_reference $clock] -max $budget $outputs
+        set_output_delay {*}[port_reference $clock] -min 0       $outputs
     }
 }
 

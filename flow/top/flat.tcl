@@ -1,10 +1,13 @@
 # -----------------------------------------------------------------------------
-# flat.tcl : flat timing of the top with four slices, one corner
+# flat.tcl : flat timing of the top with four slices
 # -----------------------------------------------------------------------------
 
 source flow/top/settings.tcl
+source flow/port_reference.tcl
 
 set corner $::env(FLAT_CORNER)
+set mode   $::env(FLAT_MODE)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # ------------------------------------------------------------------
 # Design
@@ -22,18 +25,81 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $build/final.v
 link_design $design
 
+read_spef $build/final.spef
+foreach slice $slices {
+    read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# ------------------------------------------------------------------
+# Port reference
+# ------------------------------------------------------------------
+# The top alone sees the slices as macros, so its ports count from the mean
+# of its own registers. The same register is named here before the
+# constraints are read, or the slices' registers would pull the mean.
+set ::clock_tree_built 1
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set ::port_reference_pin(clk) [reference_pin [register_latencies clk top]]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# func and shift are read as sign-off reads them. enable is the flow's view
+# of the functional constraints, with scan_en free.
+switch $mode {
+    func   { set ::scan_enable 0; set sdc $sdc_func }
+    shift  { set sdc constraints/rqp_top_shift.sdc }
+    enable { set sdc $sdc_func }
+    default { error "unknown mode $mode" }
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 # The slice's own derates for its register files are the top's for its SRAMs.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Functional mode as sign-off reads it, scan_en held low
-set ::clock_tree_built 1
-set ::scan_enable 0
-read_sdc $sdc_func
+# ------------------------------------------------------------------
+# Clock references
+# ------------------------------------------------------------------
+set top_latencies [register_latencies clk top]
+set reference(top) [mean_latency $top_latencies]
+puts [format "reference %s %s top: %.1f ps over %d registers, at %s" $mode $corner \
+    $reference(top) [expr {[llength $top_latencies] / 2}] $::port_reference_pin(clk)]
+foreach slice $slices {
+    set latencies [register_latencies clk $slice]
+    set reference($slice) [mean_latency $latencies]
+    puts [format "reference %s %s %s: %.1f ps over %d registers" $mode $corner $slice \
+        $reference($slice) [expr {[llength $latencies] / 2}]]
+}
+puts [format "reference %s %s all registers: %.1f ps" $mode $corner [mean_clock_arrival clk]]
 
-read_spef $build/final.spef
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    read_spef -path $slice $::env(SLICE_SPEF)
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+
+# ------------------------------------------------------------------
+# scan_en at the scan-enable pins
+# ------------------------------------------------------------------
+# Delay from the scan_en pin's input delay to each scan flop's and clock
+# gate's SE pin, by part, with the launching reference taken out.
+if {$mode eq "enable"} {
+    set scan_en_delay [get_property [get_ports scan_en] arrival_max_rise]
+    set worst [dict create]
+    foreach pin [get_pins -hierarchical */SE] {
+        set part top
+        regexp {^(u_slice\d)/} [get_full_name $pin] -> part
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        if {abs($arrival) > 1e20} {
+            error "[get_full_name $pin] is not reached from scan_en"
+        }
+        dict lappend worst $part [list $arrival [get_full_name $pin]]
+    }
+    foreach part [concat top $slices] {
+        set pins [lsort -real -decreasing -index 0 [dict get $worst $part]]
+        lassign [lindex $pins 0] arrival pin
+        puts [format "scan_en %s %s: %d pins, latest %.1f ps after the port (%s)" $corner $part \
+            [llength $pins] [expr {$arrival - $scan_en_delay}] $pin]
+    }
+    exit
 }
 
 # ------------------------------------------------------------------
@@ -42,8 +108,6 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # Setup is judged at the slow corner and hold at the fast one. Each slice's
 # figures split into paths that cross its pins and paths that start and end
 # on its own cells.
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-
 proc worst {check args} {
     set paths [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 {*}$args]
     if {![llength $paths]} {
@@ -52,15 +116,77 @@ proc worst {check args} {
     format %.1f [get_property [lindex $paths 0] slack]
 }
 
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+foreach slice $slices {
     set cells  [get_cells $slice/*]
     set across [worst $check -through [get_pins $slice/*]]
     set inside [worst $check -from $cells -to $cells]
-    puts [format "flat %s %s %s: %s ps across its pins, %s ps inside" $corner $check $slice $across $inside]
+    puts [format "flat %s %s %s %s: %s ps across its pins, %s ps inside" $mode $corner $check $slice $across $inside]
 }
 
-puts [format "mean register arrival %s %.1f ps" $corner [mean_clock_arrival clk]]
+# ------------------------------------------------------------------
+# Port figures
+# ------------------------------------------------------------------
+# At an input, the arrival at the slice's input buffer; at an output, the
+# required time at its output buffer's input. Both count from the slice's
+# own reference, so they read as the slice's input and output delays do.
+proc extreme {check pin kind} {
+    set rise [get_property $pin ${kind}_${check}_rise]
+    set fall [get_property $pin ${kind}_${check}_fall]
+    set values [lmap value [list $rise $fall] {
+        expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : [continue]}
+    }]
+    if {![llength $values]} {
+        return ""
+    }
+    if {($kind eq "arrival") == ($check eq "max")} {
+        return [tcl::mathfunc::max {*}$values]
+    }
+    tcl::mathfunc::min {*}$values
+}
+
+set ports [open $build/flat_${mode}_${corner}_ports.txt w]
+puts $ports "# Generated by flow/top/flat.tcl: slice port figures, $mode mode, $corner corner, $check delays, in ps"
+puts $ports [format "%-9s %-18s %-6s %-9s %10s %10s" instance port dir kind figure reference]
+foreach slice $slices {
+    foreach hier [lsort -dictionary [lmap pin [get_pins $slice/*] {get_full_name $pin}]] {
+        set port [string range $hier [string length $slice/] end]
+        if {$port eq "clk"} {
+            continue
+        }
+        set direction [get_property [get_pins $hier] direction]
+        set leaves [get_pins -quiet -of_objects [get_nets -quiet $hier]]
+        set figure ""
+        if {$direction eq "input"} {
+            set kind arrival
+            foreach leaf $leaves {
+                set value [extreme $check $leaf arrival]
+                if {$value ne "" && ($figure eq "" || ($check eq "max" ? $value > $figure : $value < $figure))} {
+                    set figure $value
+                }
+            }
+        } else {
+            set kind required
+            foreach leaf $leaves {
+                if {[get_property $leaf direction] ne "output"} {
+                    continue
+                }
+                set driver [get_cells -of_objects $leaf]
+                set inputs [get_pins -of_objects $driver -filter "direction == input"]
+                set from [expr {[llength $inputs] == 1 ? $inputs : $leaf}]
+                set figure [extreme $check $from required]
+            }
+        }
+        if {$figure eq ""} {
+            puts $ports [format "%-9s %-18s %-6s %-9s %10s %10.1f" $slice $port $direction $kind untimed $reference($slice)]
+        } else {
+            puts $ports [format "%-9s %-18s %-6s %-9s %10.1f %10.1f" $slice $port $direction $kind \
+                [expr {$figure - $reference($slice)}] $reference($slice)]
+        }
+    }
+}
+close $ports
+
 report_checks -path_delay $check -format end -group_path_count 10
-report_checks -path_delay $check -group_path_count 5 -fields {slew capacitance fanout} > $build/flat_$corner.rpt
+report_checks -path_delay $check -group_path_count 5 -fields {slew capacitance fanout} > $build/flat_${mode}_${corner}.rpt
 report_worst_slack -$check
 report_tns -$check

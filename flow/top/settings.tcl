@@ -121,10 +121,11 @@ set scan_leaf_band     10.0
 # Timing repair
 # ------------------------------------------------------------------
 set setup_margin   0
-# Flat timing with the slices sets the ports' reference arrival about 12 ps
-# earlier than the top alone, which the input ports' hold loses. With 5 ps
-# here the descriptor inputs read -0.1 ps flat at FF; with 15 ps, +2.8 ps.
-set hold_margin    15
+# Flat timing now counts the ports from the top's own reference register, and
+# reads hold at the descriptor inputs 3.3 ps below the top alone (11.8 against
+# 15.1 ps at FF). Sign-off's extraction read the top's hold 2.9 ps below the
+# flow's (12.2 against 15.1 ps), so 10 ps leaves about 4 ps after both.
+set hold_margin    10
 
 # ------------------------------------------------------------------
 # Routing and fill
