@@ -21,24 +21,32 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # ------------------------------------------------------------------
 # Boundary electrical
 # ------------------------------------------------------------------
-set inputs  [all_inputs -no_clocks]
-set outputs [all_outputs]
-
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 $outputs
+set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
-# First budget: the spine takes 60% of the period on every data port and the
-# slice 40%. The rebudget from flat timing replaces these figures.
-set budget_share 0.60
-set port_delay   [expr {$budget_share * $period}]
-
+# Every delay counts from the slice's mean register clock arrival. The table
+# comes from flat timing of the top with its four slices; the first budgets
+# are kept for comparison and taken when slice_budget is first.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max $port_delay $inputs
-set_input_delay  {*}$outside -min 0           $inputs
-set_output_delay {*}$outside -max $port_delay $outputs
-set_output_delay {*}$outside -min 0           $outputs
+if {[info exists ::slice_budget] && $::slice_budget eq "first"} {
+    source constraints/rqp_slice_budget_first.sdc
+} else {
+    source constraints/rqp_slice_budget.sdc
+    foreach {name direction func_min func_max shift_min shift_max} $port_budgets {
+        set ports [get_ports $name]
+        set min [expr {$budget_mode eq "func" ? $func_min : $shift_min}]
+        set max [expr {$budget_mode eq "func" ? $func_max : $shift_max}]
+        if {$direction eq "input"} {
+            set_input_delay  {*}$outside -min $min $ports
+            set_input_delay  {*}$outside -max $max $ports
+        } else {
+            set_output_delay {*}$outside -min $min $ports
+            set_output_delay {*}$outside -max $max $ports
+        }
+    }
+}

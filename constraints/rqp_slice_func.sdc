@@ -6,6 +6,7 @@
 # Core clock
 # ------------------------------------------------------------------
 set period 1000
+set budget_mode func
 create_clock -name clk -period $period [get_ports clk]
 
 # ------------------------------------------------------------------

@@ -6,6 +6,7 @@
 # Core clock
 # ------------------------------------------------------------------
 set period 10000
+set budget_mode shift
 create_clock -name clk -period $period [get_ports clk]
 
 # ------------------------------------------------------------------

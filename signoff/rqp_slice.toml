@@ -1,6 +1,7 @@
 # rqp_slice: sign-off configuration of the placement slice partition
 
-include = "signoff/rqp_slice.limits.toml"
+# The port budgets come generated beside the slice's constraint table.
+include = ["signoff/rqp_slice.limits.toml", "signoff/rqp_slice_ports.toml"]
 design  = "designs/rqp_slice.json"
 
 [files]
@@ -18,24 +19,6 @@ vars = { scan_enable = "0" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rqp_slice_shift.sdc"]
-
-# First port budgets: the spine takes 60% of the period at every port, the
-# slice 40%. The rebudget from flat timing replaces these figures.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name       = "*"
-modes      = ["shift"]
-input_pct  = [0.0, 60.0]
-output_pct = [0.0, 60.0]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 4.0
 
 [[macro]]
 name  = "fakeregfile_128x64"
