@@ -27,3 +27,7 @@ top_supply_layer = "M7"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"            # slice outline at RTL freeze, 156.06 x 78.03 um: 2:1 at 53% starting utilization
+max = 12178

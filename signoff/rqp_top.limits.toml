@@ -104,3 +104,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_first_write_latency"   # cycles from start beat accepted to first host write, no contention
 max = 12
+
+[[goal]]
+figure = "die_area_um2"            # die at RTL freeze, 320.22 x 268.11 um: four slice outlines around the spine
+max = 85855
