@@ -109,6 +109,16 @@ check-floorplan-bad: $(SLICE_FLOW)/placed.odb $(call sum,flow/check_floorplan.tc
 	    echo "floorplan check failed the bad floorplan, as it must"; \
 	fi
 
+check-floorplan-moved-pin: $(SLICE_FLOW)/placed.odb $(call sum,flow/check_floorplan.tcl) $(call sum,tests/cases/floorplan_moved_pin.tcl)
+	if $(SLICE_LAYOUT_ENV) CHECK_DATABASE=$(SLICE_FLOW)/placed.odb \
+	    CHECK_EDIT=tests/cases/floorplan_moved_pin.tcl \
+	    $(LAYPNR) -log $(SLICE_FLOW)/check_floorplan_pin.log flow/check_floorplan.tcl; then \
+	    echo "floorplan check passed a moved pin"; exit 1; \
+	else \
+	    grep -m1 'off its frozen place' $(SLICE_FLOW)/check_floorplan_pin.log; \
+	    echo "floorplan check failed the moved pin, as it must"; \
+	fi
+
 # ------------------------------------------------------------------
 # Equivalence of the placed slice
 # ------------------------------------------------------------------

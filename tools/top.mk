@@ -5,6 +5,8 @@
 TOP_THREADS    ?= 6
 TOP_LAYPNR     := laypnr -threads $(TOP_THREADS) -no_splash -exit
 TOP_FLOW       := $(TOP_BUILD)/flow
+FLAT_RUNS      := func_slow func_fast shift_slow shift_fast enable_slow
+SLICE_PORT_FIGURES := $(TOP_FLOW)/port_figures.txt
 TOP_NETLIST    ?= $(TOP_BUILD)/synth/synth.v
 TOP_FUNC_SDC   ?= constraints/rqp_top_func.sdc
 SLICE_LEF      ?= $(SLICE_VIEWS)/rqp_slice.lef
@@ -25,14 +27,14 @@ TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
 # The slice's own rules make its views.
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 
-.PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top views-top handoff
+.PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top views-top handoff slice-budget
 
 floorplan-top: $(TOP_FLOW)/floorplan.odb
 place-top:     $(TOP_FLOW)/placed.odb
 cts-top:       $(TOP_FLOW)/cts.odb
 route-top:     $(TOP_FLOW)/final.def
 gds-top:       $(TOP_FLOW)/final.gds
-flat-top:      $(TOP_FLOW)/flat_slow.rpt $(TOP_FLOW)/flat_fast.rpt
+flat-top:      $(FLAT_RUNS:%=$(TOP_FLOW)/flat_%.log) $(SLICE_PORT_FIGURES)
 picture-top:   $(TOP_FLOW)/placed.png $(TOP_FLOW)/final.png
 
 # ------------------------------------------------------------------
@@ -144,13 +146,32 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	cat $@
 
 # ------------------------------------------------------------------
-# Flat timing, one corner a session
+# Flat timing, one mode and corner a session
 # ------------------------------------------------------------------
-$(TOP_FLOW)/flat_%.rpt: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice_%.spef $(call sum,flow/top/flat.tcl)
-	$(TOP_LAYOUT_ENV) FLAT_CORNER=$* SLICE_NETLIST=$(SLICE_VIEWS)/rqp_slice.v \
-	    SLICE_SPEF=$(SLICE_VIEWS)/rqp_slice_$*.spef \
-	    $(TOP_LAYPNR) -log $(TOP_FLOW)/flat_$*.log flow/top/flat.tcl > /dev/null
-	grep -E '^(flat|mean|worst|tns)' $(TOP_FLOW)/flat_$*.log
+# func and shift give each slice's slack and port figures; enable gives the
+# arrival of scan_en at every scan-enable pin.
+$(TOP_FLOW)/flat_%.log: $(TOP_FLOW)/final.v $(SLICE_VIEWS)/rqp_slice.v $(SLICE_VIEWS)/rqp_slice_slow.spef \
+        $(SLICE_VIEWS)/rqp_slice_fast.spef $(call sum,flow/top/flat.tcl flow/port_reference.tcl) $(call sum,$(TOP_SDC))
+	$(TOP_LAYOUT_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    SLICE_NETLIST=$(SLICE_VIEWS)/rqp_slice.v SLICE_SPEF=$(SLICE_VIEWS)/rqp_slice_$(word 2,$(subst _, ,$*)).spef \
+	    $(TOP_LAYPNR) -log $@.new flow/top/flat.tcl > /dev/null
+	mv $@.new $@
+	grep -E '^(reference|flat|scan_en|worst|tns)' $@
+
+# Slice port budgets, rewritten only on request from the flat runs above and
+# committed with the run that they come from
+BUDGET_SOURCE ?=
+
+slice-budget: $(FLAT_RUNS:%=$(TOP_FLOW)/flat_%.log)
+	test -n "$(BUDGET_SOURCE)" || { echo "name the run in BUDGET_SOURCE"; exit 1; }
+	$(PYTHON_EXE) flow/slice_budget.py --source "$(BUDGET_SOURCE)" \
+	    --sdc constraints/rqp_slice_budget.sdc --toml signoff/rqp_slice_ports.toml
+
+# The spine's figures at each slice instance against the committed budgets
+$(SLICE_PORT_FIGURES): $(FLAT_RUNS:%=$(TOP_FLOW)/flat_%.log) $(SLICE_BUILD)/synth/synth.v $(call sum,flow/slice_budget.py) \
+        $(call sum,constraints/rqp_slice_budget.sdc)
+	$(PYTHON_EXE) flow/slice_budget.py --source "flat timing of the routed top at $$(git rev-parse --short HEAD)" \
+	    --report $@ | tail -12
 
 # ------------------------------------------------------------------
 # Pictures
