@@ -51,21 +51,12 @@ if {$failures} {
 # ------------------------------------------------------------------
 # The macros have a typical view only, which serves both corners.
 set platform $::env(PLATFORM_DIR)
-set process  [dict get {slow SS fast FF} $corner]
-set libraries {}
-foreach vt {RVT LVT} {
-    foreach group {AO OA SIMPLE} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-    }
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+source flow/libraries.tcl
 
-define_corners $corner
-foreach library $libraries {
-    read_liberty -corner $corner $library
-}
+set process [dict get {slow SS fast FF} $corner]
+set corner_libraries [dict create $corner [concat [cell_liberty_files $process] \
+    $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib]]
+read_corners $corner
 
 # ------------------------------------------------------------------
 # Netlists and parasitics

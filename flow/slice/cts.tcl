@@ -41,86 +41,13 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------
-# Chains stitched by location alone hop between leaves of different gated
-# subtrees, so most shift paths carry the spread of the tree and need hold
-# buffers. The chains are stitched again leaf by leaf: flops that share a leaf
-# net follow each other, and only the hops between leaves see skew.
-proc serpentine {items band} {
-    set keyed [lmap item $items {
-        lassign $item x y object
-        set row [expr {int($y / $band)}]
-        list $row [expr {$row % 2 ? -$x : $x}] $object
-    }]
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
-}
+source flow/scan_chains.tcl
 
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match {SDFH*} [[$inst getMaster] getName]]} {
-        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
-    }
-}
-
-set row_band  [expr {int(4 * $row_height * $dbu)}]
-set leaf_band [expr {int($scan_leaf_band * $dbu)}]
-set placed_leaves {}
-dict for {net flops} $leaves {
-    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
-    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
-    lappend placed_leaves [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
-}
-
-set flops {}
-foreach net [serpentine $placed_leaves $leaf_band] {
-    set placed_flops [lmap flop [dict get $leaves $net] {concat [$flop getLocation] $flop}]
-    lappend flops {*}[serpentine $placed_flops $row_band]
-}
-
-set half   [expr {([llength $flops] + 1) / 2}]
-set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
-
-# The scan ports have had buffers of their own since placement, so each chain
-# starts behind its input's buffer and ends at its output's.
-proc port_buffer {port} {
-    set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
-    set buffer [[lindex $iterms 0] getInst]
-    if {[llength $iterms] != 1 || ![string match {BUF*} [[$buffer getMaster] getName]]} {
-        error "$port has no port buffer"
-    }
-    return $buffer
-}
-
-set chain_index 0
-foreach chain $chains {
-    set source [[[port_buffer "scan_in\[$chain_index\]"] findITerm Y] getNet]
-    foreach flop $chain {
-        set input [$flop findITerm SI]
-        $input disconnect
-        $input connect $source
-        set source [[$flop findITerm QN] getNet]
-    }
-    set input [[port_buffer "scan_out\[$chain_index\]"] findITerm A]
-    $input disconnect
-    $input connect $source
-    puts "scan chain $chain_index: [llength $chain] flops over [dict size $leaves] leaves"
-    incr chain_index
-}
-
-# Repair buffers that served scan inputs of the first chains drive nothing now.
-set unloaded 0
-foreach inst [$block getInsts] {
-    if {![string match {BUF*} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr unloaded
-    }
-}
-puts "buffers left without load by the new chains: $unloaded removed"
+set flops [lmap inst [$block getInsts] {
+    expr {[string match {SDFH*} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+stitch_by_leaf $flops clk {0 1}
+remove_unloaded_buffers
 
 # ------------------------------------------------------------------
 # Constraints after the tree
