@@ -61,7 +61,7 @@ $(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb $(call sum,flow/slice/place.tcl
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|scan chain|port buffers)|GRT-9038|GRT-9011' $(@D)/place.log
 
-$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
+$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/cts.log flow/slice/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area)|CTS-0901|RSZ-0032' $(@D)/cts.log

@@ -59,7 +59,7 @@ $(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb $(call sum,flow/top/place.tcl) $(ca
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(call sum,flow/top/cts.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(call sum,flow/top/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
