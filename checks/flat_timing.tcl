@@ -86,13 +86,29 @@ foreach slice $slices {
     }
 }
 
-# Functional mode as sign-off reads it, with scan_en held low
+# The top's ports count from the register that the top's own session takes,
+# nearest the mean of the top's registers, and not from all registers.
+source flow/port_reference.tcl
 set ::clock_tree_built 1
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+if {[catch {reference_pin [register_latencies clk top]} pin]} {
+    fail "port reference: $pin"
+    verdict
+}
+set ::port_reference_pin(clk) $pin
+puts "port reference: $pin"
+
+# Functional mode as sign-off reads it, with scan_en held low
 if {$mode eq "func"} {
     set ::scan_enable 0
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The slice's derates for its register files, which have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Each level alone leaves a few drivers unannotated (unloaded macro outputs,
 # tie cells), and the slice read last can lose its output drivers as well,
