@@ -21,7 +21,8 @@ SIGNOFF_OUT         ?= build/signoff
 .PHONY: own-checks check-xprop check-scan-slice check-cells check-slvt check-ir-sum \
         check-flat-timing check-clock check-clock-slice check-clock-top \
         check-bad check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt \
-        check-bad-ir-sum check-bad-flat-timing check-bad-clock check-nested-drc check-bad-nested-drc
+        check-bad-ir-sum check-bad-flat-timing check-bad-clock check-nested-drc check-bad-nested-drc \
+        check-bad-pin-order
 
 # A bad input must fail its check, and with the failure it was made for.
 # Arguments: log file, text the failure prints, command.
@@ -253,8 +254,18 @@ check-bad-clock:
 	    $(CLOCK_SLICE_ENV) CLOCK_CORNER=slow CLOCK_SPEF=$(SLICE_VIEWS)/rqp_slice_slow.spef \
 	    CLOCK_EDIT=tests/cases/clock_slow_leaf.tcl $(CHECK_TIMER) checks/clock.tcl)
 
+# ------------------------------------------------------------------
+# Pin order of a routed level
+# ------------------------------------------------------------------
+# The hand-off rules write each level's table; a netlist port without a pin
+# must stop the script.
+check-bad-pin-order:
+	$(call expect_failure,$(CHECK_DIR)/pin_order_bad.log,port hw_be\[1\] of rqp_slice .* has no pin,\
+	    python3 flow/pin_order.py --top rqp_slice --def tests/cases/pin_order_missing_pin.def \
+	        --netlist tests/cases/pin_order_missing_pin.v --out $(CHECK_DIR)/pin_order_bad.txt)
+
 check-bad: check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt check-bad-ir-sum \
-           check-bad-flat-timing check-bad-clock check-bad-nested-drc check-bad-scan-top
+           check-bad-flat-timing check-bad-clock check-bad-nested-drc check-bad-scan-top check-bad-pin-order
 
 # ------------------------------------------------------------------
 # All that the stage reached allows
@@ -262,7 +273,7 @@ check-bad: check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt c
 # Each check whose inputs the flow has not made yet is named and left out;
 # make signoff, which builds every level first, runs them all.
 OWN_CHECKS := check-xprop check-bad-xprop check-cells check-bad-cells check-slvt check-bad-slvt \
-              check-bad-ir-sum
+              check-bad-ir-sum check-bad-pin-order
 OWN_LEFT   :=
 
 reached = $(if $(wildcard $(2)),$(eval OWN_CHECKS += $(1)),\

@@ -105,17 +105,40 @@ $(TOP_VIEWS)/rqp_top.lef $(TOP_VIEWS)/rqp_top.v $(TOP_VIEWS)/rqp_top.sdc $(TOP_V
 # ------------------------------------------------------------------
 # Hand-off set of both levels
 # ------------------------------------------------------------------
-# Each level gives its layout, abstract, netlist, constraints by mode, and
-# Liberty and parasitics by corner. The functional constraints are renamed
-# by their mode on the way.
+# Each level gives its layout, routed database, pin order, abstract, netlist,
+# constraints by mode, and Liberty and parasitics by corner. The functional
+# constraints are renamed by their mode on the way.
 HANDOFF := build/handoff
 
 SLICE_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/rqp_slice/rqp_slice,.lef .v _shift.sdc $(CORNER_VIEWS))
 TOP_HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/rqp_top/rqp_top,.lef .v _shift.sdc $(CORNER_VIEWS))
 HANDOFF_FILES       := $(SLICE_HANDOFF_VIEWS) $(HANDOFF)/rqp_slice/rqp_slice.gds $(HANDOFF)/rqp_slice/rqp_slice_func.sdc \
-                       $(TOP_HANDOFF_VIEWS) $(HANDOFF)/rqp_top/rqp_top.gds $(HANDOFF)/rqp_top/rqp_top_func.sdc
+                       $(HANDOFF)/rqp_slice/rqp_slice.odb $(HANDOFF)/rqp_slice/rqp_slice_pins.txt \
+                       $(TOP_HANDOFF_VIEWS) $(HANDOFF)/rqp_top/rqp_top.gds $(HANDOFF)/rqp_top/rqp_top_func.sdc \
+                       $(HANDOFF)/rqp_top/rqp_top.odb $(HANDOFF)/rqp_top/rqp_top_pins.txt
+
+# The slice's constraints as written, beside the timer's copies above. The
+# mode files source constraints/rqp_slice_common.sdc, so the copies keep that
+# folder.
+SLICE_HANDOFF_SDC := $(addprefix $(HANDOFF)/rqp_slice/constraints/, \
+                         rqp_slice_func.sdc rqp_slice_shift.sdc rqp_slice_common.sdc \
+                         $(notdir $(wildcard constraints/rqp_slice_budget*.sdc)))
+HANDOFF_FILES += $(SLICE_HANDOFF_SDC)
 
 copy_file = mkdir -p $(@D) && cp $< $@
+
+# SLICE_PORT_FIGURES names the file, or the target of the rule that writes it,
+# with the slice's first and rebudgeted port figures and flat slack per
+# instance. Empty leaves it out of the set.
+SLICE_PORT_FIGURES    ?=
+SLICE_HANDOFF_FIGURES := $(HANDOFF)/rqp_slice/port_figures.txt
+ifneq ($(SLICE_PORT_FIGURES),)
+HANDOFF_FILES += $(SLICE_HANDOFF_FIGURES)
+ifneq ($(SLICE_PORT_FIGURES),$(SLICE_HANDOFF_FIGURES))
+$(SLICE_HANDOFF_FIGURES): $(SLICE_PORT_FIGURES)
+	$(copy_file)
+endif
+endif
 
 handoff: $(HANDOFF)/MANIFEST
 
@@ -137,11 +160,33 @@ $(HANDOFF)/rqp_top/rqp_top.gds: $(TOP_FLOW)/final.gds
 $(HANDOFF)/rqp_top/rqp_top_func.sdc: $(TOP_VIEWS)/rqp_top.sdc
 	$(copy_file)
 
+# laypnr's own databases, which only laypnr reads
+$(HANDOFF)/rqp_slice/rqp_slice.odb: $(SLICE_FLOW)/final.odb
+	$(copy_file)
+
+$(HANDOFF)/rqp_top/rqp_top.odb: $(TOP_FLOW)/final.odb
+	$(copy_file)
+
+$(SLICE_HANDOFF_SDC): $(HANDOFF)/rqp_slice/constraints/%: $(call sum,constraints/%)
+	mkdir -p $(@D) && cp constraints/$* $@
+
+# Pin order from each routed DEF against the ports of the netlist written in
+# the same routing session. The slice's table also reads where the top places
+# the four instances.
+$(HANDOFF)/rqp_slice/rqp_slice_pins.txt: $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v $(TOP_FLOW)/final.def \
+        $(call sum,flow/pin_order.py)
+	python3 flow/pin_order.py --top rqp_slice --def $(SLICE_FLOW)/final.def --netlist $(SLICE_FLOW)/final.v \
+	    --instances $(TOP_FLOW)/final.def --out $@
+
+$(HANDOFF)/rqp_top/rqp_top_pins.txt: $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(call sum,flow/pin_order.py)
+	python3 flow/pin_order.py --top rqp_top --def $(TOP_FLOW)/final.def --netlist $(TOP_FLOW)/final.v --out $@
+
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
-	cd $(HANDOFF) && { \
-	    printf '%-34s %10s  %s\n' file bytes sha256; \
-	    for file in $(sort $(HANDOFF_FILES:$(HANDOFF)/%=%)); do \
-	        printf '%-34s %10d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	cd $(HANDOFF) && files="$(sort $(HANDOFF_FILES:$(HANDOFF)/%=%))" && \
+	    width=$$(printf '%s\n' file $$files | awk '{ if (length > width) width = length } END { print width }') && { \
+	    printf '%-*s %10s  %s\n' $$width file bytes sha256; \
+	    for file in $$files; do \
+	        printf '%-*s %10d  %s\n' $$width $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	    done; } > MANIFEST
 	cat $@
 
