@@ -6,10 +6,10 @@
 set physical_cells {^(TAPCELL|FILLER|DECAP)}
 set kit_cell       {_ASAP7_75t_(R|L|SL)$}
 
-# Masters and their instance counts in each module of the files: a dict
-# module -> dict master -> count. An unreadable file or an unparsed statement
-# is an error.
-proc read_modules {path} {
+# Instances of each module of the files: a dict module -> list of master and
+# instance name pairs, with the leading backslash of an escaped name dropped.
+# An unreadable file or an unparsed statement is an error.
+proc read_instances {path} {
     if {![file readable $path]} {
         error "cannot read $path"
     }
@@ -32,7 +32,7 @@ proc read_modules {path} {
         }
         if {[regexp {^module\s+([^\s(]+)} $statement -> name]} {
             set module $name
-            dict set modules $module [dict create]
+            dict set modules $module {}
             continue
         }
         if {$module eq ""} {
@@ -41,15 +41,27 @@ proc read_modules {path} {
         if {[regexp {^(input|output|inout|wire|assign|supply0|supply1)\M} $statement]} {
             continue
         }
-        if {![regexp {^([^\s#(]+)\s*(#\s*\(.*?\)\s*)?([^\s(]+)\s*\(} $statement -> master - inst]} {
+        if {![regexp {^([^\s#(]+)\s*(#\s*\(.*?\)\s*)?\\?([^\s(]+)\s*\(} $statement -> master - instance]} {
             error "$path: unparsed statement: [string range $statement 0 79]"
         }
-        dict update modules $module counts {
-            dict incr counts $master
-        }
+        dict lappend modules $module $master $instance
     }
     if {![dict size $modules]} {
         error "$path holds no module"
+    }
+    return $modules
+}
+
+# Masters and their instance counts in each module of the files: a dict
+# module -> dict master -> count.
+proc read_modules {path} {
+    set modules [dict create]
+    dict for {module instances} [read_instances $path] {
+        set counts [dict create]
+        foreach {master instance} $instances {
+            dict incr counts $master
+        }
+        dict set modules $module $counts
     }
     return $modules
 }
