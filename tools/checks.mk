@@ -139,19 +139,39 @@ check-bad-scan-top: $(CHECK_MODELS)/cells.f $(SCAN_SLICE_CHAINS)
 CELL_NETLISTS = rqp_slice $(SLICE_BUILD)/synth/synth.v rqp_slice $(CHECK_SLICE_NETLIST) \
                 rqp_top $(TOP_BUILD)/synth/synth.v rqp_top $(CHECK_TOP_NETLIST)
 
+# Synthesized, placed and routed netlist of each level, - for one not built.
+# Only the synthesized netlists are judged.
+built       = $(or $(wildcard $(1)),-)
+CELL_STAGES = rqp_slice $(SLICE_BUILD)/synth/synth.v \
+                  $(call built,$(SLICE_FLOW)/placed.v) $(call built,$(SLICE_FLOW)/final.v) \
+              rqp_top $(TOP_BUILD)/synth/synth.v \
+                  $(call built,$(TOP_BUILD)/flow/placed.v) $(call built,$(TOP_BUILD)/flow/final.v)
+
 check-cells:
-	tclsh checks/cells.tcl $(CELL_NETLISTS)
+	tclsh checks/cells.tcl $(CELL_STAGES)
 
 check-slvt:
 	tclsh checks/slvt.tcl $(CELL_NETLISTS)
 
 check-bad-cells:
-	$(call expect_failure,$(CHECK_DIR)/cells_bad.log,over 2 times the plan,\
-	    tclsh checks/cells.tcl rqp_slice tests/cases/cells_over_ceiling.v)
+	$(call expect_failure,$(CHECK_DIR)/cells_bad.log,over 1.5 times the plan,\
+	    tclsh checks/cells.tcl rqp_slice tests/cases/cells_over_ceiling.v - -)
 
 check-bad-slvt:
 	$(call expect_failure,$(CHECK_DIR)/slvt_bad.log,SLVT is 30.0%,\
 	    tclsh checks/slvt.tcl rqp_slice tests/cases/slvt_over_share.v)
+
+# Cells that layout adds to each level, by kind, from the routed netlist and
+# DEF. This is a report and judges nothing.
+KIND_LEFS   = $(foreach vt,R L SL,-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIND_LEVELS = rqp_top $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/flow/final.v $(TOP_BUILD)/flow/final.def \
+              rqp_slice $(SLICE_BUILD)/synth/synth.v $(SLICE_FLOW)/final.v $(SLICE_FLOW)/final.def
+
+.PHONY: report-cell-kinds
+
+report-cell-kinds:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; tclsh checks/cell_kinds.tcl $(KIND_LEFS) $(KIND_LEVELS) | tee $(CHECK_DIR)/cell_kinds.txt
 
 # ------------------------------------------------------------------
 # IR drop of both levels
