@@ -1,0 +1,500 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : hand-off datasheet of the routed slice and top
+.. -----------------------------------------------------------------------------
+
+=====================
+Khene-RQP Integration
+=====================
+
+Khene-RQP is handed over as two routed levels in ASAP7. The placement slice,
+``rqp_slice``, is hardened once with six register files. The top,
+``rqp_top``, holds the spine logic, four page SRAMs and four instances of the
+slice, and is the block that the chip places. Its ports and registers are
+given in the Interface document, and its function in the Block Specification.
+
+Each figure names the run that made it, whose record is ``runs/NAME.rst``.
+Figures of signoff-2 were measured on the databases of the second whole
+sign-off, by the sign-off command, by the project's own checks (``check-*``)
+or in the layout logs of that build. Figures marked (est.) are estimates, as
+are all power and IR-drop figures and every slack on a path into or out of a
+register file or page SRAM (section 8.2). The design is not signed off
+(section 8.3).
+
+1 Hand-off set
+==============
+
+``make handoff`` gathers the set into ``build/handoff``, one folder a level,
+and writes ``MANIFEST`` with the path, size in bytes and SHA-256 sum of each
+file. The files of each level are listed below, with LEVEL standing for
+``rqp_slice`` or ``rqp_top`` and CORNER for ``slow``, ``typical`` or
+``fast``.
+
+=====================  ======================================================  ======================
+File                   Content                                                 Written by
+=====================  ======================================================  ======================
+``LEVEL.gds``          routed layout merged with the cells' layouts, the top   ``flow/gds.py``
+                       with the slice's (macros are empty cells)
+``LEVEL.lef``          abstract with pins and obstructions                     ``flow/abstract.tcl``
+``LEVEL.v``            routed netlist without fill cells                       ``flow/abstract.tcl``
+``LEVEL_func.sdc``     functional constraints as the timer wrote them          ``flow/abstract.tcl``
+``LEVEL_shift.sdc``    shift-mode constraints as the timer wrote them          ``flow/abstract.tcl``
+``LEVEL_CORNER.lib``   timing view, one corner a session                       ``flow/views.tcl``
+``LEVEL_CORNER.spef``  extracted parasitics                                    ``flow/views.tcl``
+``final.odb``          routed database of the level                            routing stage
+pin order              pins of each edge in order, from the routed DEF         ``flow/pin_order.py``
+=====================  ======================================================  ======================
+
+The open tools cannot read ``final.odb``, the router's database, and take the
+routed DEF of the build instead. The slice's constraints also come in two
+forms, the first budgets in ``constraints/rqp_slice_budget_first.sdc`` and
+the budgets generated from flat timing in ``constraints/rqp_slice_budget.sdc``,
+with a port-figure table of both and of the flat slack at each instance
+(section 7).
+
+From a clean checkout, ``make handoff`` builds both levels through routing,
+the GDS merge and the views, and then gathers the set. ``make signoff`` also
+runs the sign-off command on the slice and the top, then the project's own
+checks. It took 28 minutes for the slice and 85 for the top, 72 of them in
+the top's drc (signoff-2). The build needs the implementation tools listed in
+``tools/README.rst``, the flow's ASAP7 platform and the ``signoff`` command.
+
+2 Placement
+===========
+
+The die is a 2x2 of slices around a horizontal spine. The north slices stand
+R0 and the south slices MX, so all four pin edges face the spine with byte
+lane 0 at the west end. The instances in the layout of signoff-2 are listed
+below, each origin being the lower-left corner of the outline as in DEF.
+
+============  ===============  ===========  ====================
+Instance      Origin (um)      Orientation  Queues
+============  ===============  ===========  ====================
+``u_slice0``  0, 190.08        R0           0 to 255
+``u_slice1``  164.16, 190.08   R0           256 to 511
+``u_slice2``  0, 0             MX           512 to 767
+``u_slice3``  164.16, 0        MX           768 to 1023
+============  ===============  ===========  ====================
+
+The channel between west and east slices is 8.10 um (signoff-2), which puts
+the east slices on the 0.432 um grid of the slice's M3 and M5 pins. The spine
+fills the 112.05 um between the slice rows (y = 78.03 to 190.08 um), and its
+cell rows start 1.08 um inside the slices' pin edges. The page SRAMs
+(16.72 x 84.0 um) stand upright side by side at x = 111.672, 138.402, 165.132
+and 191.862 um and y = 92.064 um, banks 0 and 2 MY and banks 1 and 3 R0
+(signoff-2, unchanged since top-place-1).
+
+The outlines and pin edges are given below, in the frame of each level, from
+the routed DEFs of signoff-2.
+
+=====  ===============  =====  ===============================  ======  =========
+Level  Outline (um)     Pins   Edge                             Layers  Spacing
+=====  ===============  =====  ===============================  ======  =========
+Slice  156.06 x 78.03   1,576  south, x = 1.99 to 154.37 um     M3, M5  0.097 um
+Top    320.22 x 268.11  822    west, y = 80.03 to 188.11 um     M4, M6  0.132 um
+Top    320.22 x 268.11  785    east, y = 80.03 to 188.08 um     M4, M6  0.138 um
+=====  ===============  =====  ===============================  ======  =========
+
+Pins alternate between the two layers and keep 2 um from the corners. The
+slice edge holds byte lanes 0 to 31 up to x = 54.4 um, the control group up
+to 101.6 um and lanes 32 to 63, each lane with its ``in_data``, ``hw_data``
+and ``hw_be`` bits side by side. The top's west edge holds, from south to
+north, the descriptor port, ingress lanes 0 to 31, the control group at
+y = 130.8 to 143.0 um, lanes 32 to 63 and the APB port from y = 176.8 um. The
+east edge holds host write lanes 0 to 31, the address and completion ports at
+y = 119.7 to 148.4 um, and lanes 32 to 63.
+
+The layers of each level are given below, from the flow settings and the
+hand-off abstracts of signoff-2. M1 carries only the cells' pins and rails.
+
+=====  ========  ========  =================================================  ===========
+Level  Signals   Clocks    Supply grid                                        Supply pins
+=====  ========  ========  =================================================  ===========
+Slice  M2 to M6  M4 to M6  M1 and M2 rails, M5 and M6 straps (5.4 um), M5     M7 straps
+                           straps over the register files (0.9 um)
+Top    M2 to M7  M4 to M7  M1 and M2 rails, M5 to M7 straps in the spine, M8  M9 straps
+                           (10.8 um) and M9 (40.5 um) over the die
+=====  ========  ========  =================================================  ===========
+
+The slice abstract obstructs M1 to M7 over its whole outline, and the top
+routes no signal over a slice. The top's abstract obstructs M1 to M9 over the
+die, and the chip reaches the top only at its edge pins and its M9 straps.
+
+3 Clocks
+========
+
+``clk`` enters the top's west edge at y = 134.51 um on M4 and the slice's
+south edge at x = 81.37 um on M3 (signoff-2 layout). It runs at 1.0 ns in the
+functional mode and 10 ns in shift mode. ``pclk`` enters the top's west edge
+at y = 176.78 um on M6, runs at 10 ns asynchronous to ``clk``, and clocks only
+the APB slave and the APB half of the bridge, through a tree of 6 buffers over
+90 flops at the west end (signoff-2). Both clocks carry 30 ps of setup and
+8 ps of hold uncertainty.
+
+The arrival of ``clk`` at the registers of each level, from that level's
+clock pin, is given below in ps (signoff-2). ``check-clock`` counts the
+``clk`` pins of all registers and macros of the level. The sign-off mean is
+that over the port registers, to which the port delays are referred. The view
+figure is the clock-tree-path arc of the hand-off Liberty view at 20 ps of
+input slew, rise, least to most. ``pclk`` arrives at its port registers
+95.7 ps after its pin at SS, 68.1 ps at TT and 52.8 ps at FF, with 0.5 ps of
+skew (signoff-2).
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 Slice SS     Slice FF     Top SS       Top FF
+=====================================  ===========  ===========  ===========  ===========
+Mean, ``check-clock``                  221.0        124.6        439.1        258.0
+Earliest to latest, ``check-clock``    212.6-230.9  117.8-132.0  429.4-448.7  250.1-267.4
+Skew (limit 25)                        18.3         14.3         19.3         17.2
+Mean at the port registers, sign-off   202.5        115.0        412.0        242.5
+Clock-tree path of the timing view     175.6-203.5  102.6-121.3  366.8-415.7  221.6-250.9
+=====================================  ===========  ===========  ===========  ===========
+
+The worst clock slew at a register pin is 31.7 ps in the slice and 34.0 ps
+at the top, at TT against a limit of 60 ps (signoff-2).
+
+The top's tree takes each slice clock pin as a sink whose insertion delay is
+the clock-tree path of the slice's slow and fast views. Before routing it
+places the pins 203.1 to 210.2 ps ahead of the top's mean register arrival at
+SS and 114.6 to 118.2 ps ahead at FF (clock tree stage, signoff-2). The routed
+result is given below in ps (signoff-2, ``check-clock``), with the pin
+arrival derived as the slice's register arrival less its mean above.
+
+============  =======  =======  =========================  =========================
+Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
+============  =======  =======  =========================  =========================
+``u_slice0``  215.8    131.7    -2.3                       -1.7
+``u_slice1``  221.3    132.2    +3.1                       -1.2
+``u_slice2``  216.8    131.6    -1.3                       -1.9
+``u_slice3``  220.7    132.6    +2.6                       -0.8
+============  =======  =======  =========================  =========================
+
+4 Resets
+========
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the top pins,
+and no flop has an asynchronous reset. Each reset must be held low for at
+least 100 ns (100 ``clk`` and 10 ``pclk`` cycles) with both clocks running,
+and either can be asserted alone at any time. The longest chain that
+``rst_n`` must clear takes 80 ns and that of ``presetn`` 67 ns (Block
+Specification, section 6.5). ``rst_n`` enters a two-stage synchronizer on
+``clk`` that resets the spine directly. The core half of the bridge follows
+one cycle later, and the slices' ``rst_n`` ports two cycles later.
+``presetn`` enters a two-stage synchronizer on ``pclk``, and the reset state
+of each domain crosses into the other through two more stages. The effect of
+each reset alone is given below (Interface document, section 10).
+
+=========================  ============================================  ===========================================
+Item                       ``rst_n`` low, then sweep                     ``presetn`` low
+=========================  ============================================  ===========================================
+Own domain                 ``clk`` state reset, transfers in flight      ``pclk`` state reset
+                           lost
+Ports held at 0            ``in_ready``, ``desc_ready``, ``hw_valid``,   ``apb_ready``
+                           ``cpl_valid``
+Other domain               ``pclk`` registers kept, core accesses end    core state and traffic untouched
+                           with ``apb_slverr``, STATUS[0] = 0
+First access after it      beats and descriptors wait 256 to 300         waits up to three ``pclk`` cycles and
+ends                       ``clk`` cycles, core accesses end with        completes, or waits for the response of
+                           ``apb_slverr`` until STATUS[0] = 1            a command outstanding at the reset
+=========================  ============================================  ===========================================
+
+The ports are held at 0 from the third edge of their clock with the reset
+low, or the fourth where it falls inside the setup window. Up to four
+transfers taken after the reset is asserted are therefore lost. After
+``rst_n`` rises, the page banks sweep 256 rows and the slices 128 rows of
+their macros to zero. All queues are then disabled and no page is posted, and
+software must write the contexts and post pages again. An APB access started
+in the first ``pclk`` cycle after ``rst_n`` rises still ends with
+``apb_slverr``, and software polls STATUS[0] first. Either reset clears both
+halves of the bridge except the core's flag of an outstanding command. A
+command outstanding when ``presetn`` falls still takes effect, and its
+response is discarded.
+
+At the slice, ``rst_n`` is synchronous, driven by the top's reset pipeline as
+long as the top's synchronized ``rst_n``, and registered once more inside.
+The slice's first ``in_ready`` = 1 ends its sweep, about 130 cycles after its
+``rst_n`` rises (Block Specification, section 6.3), and the top counts it
+only once that ``rst_n`` has been high for two cycles.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+The top has twelve chains, eight of which run through the slices. The chains
+of the routed netlists are listed below (signoff-2, ``check-scan-top``). An
+inverting chain delivers each bit at ``scan_out`` inverted.
+
+=========================  ====================================  =====  ===========  =========
+``scan_in``, ``scan_out``  Chain                                 Flops  Shift clock  Inverting
+=========================  ====================================  =====  ===========  =========
+[2k] and [2k+1], k = 0..3  chains 0 and 1 of ``u_slice`` k       4,259  ``clk``      yes
+[8]                        top chain 8                           3,386  ``clk``      no
+[9]                        top chain 9                           3,386  ``clk``      no
+[10]                       top chain 10                          3,385  ``clk``      yes
+[11]                       top chain 11                          90     ``pclk``     no
+=========================  ====================================  =====  ===========  =========
+
+At the slice level the same two chains run from ``scan_in[1:0]`` to
+``scan_out[1:0]``. The chains are stitched leaf by leaf after the clock tree,
+and none ends on the first stage of a synchronizer. The longest needs 4,259
+shift cycles, 42.6 us at the 10 ns shift clock. In shift mode ``scan_en`` is
+1, which also opens the clock gates, and every port takes 40% of the shift
+period outside the top. The flush of signoff-2 drove ``clk`` and ``pclk``
+from one tester clock at 10 ns, with both resets low. It shifted 8,582 cycles
+through all twelve chains and found no wrong or unknown bit
+(``check-scan-top``), as did the slice's flush (``check-scan-slice``).
+
+5.2 Scan-enable arrival
+-----------------------
+
+Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift
+mode, so it times no edge of ``scan_en``. The layout flow times its edges only
+at 1 GHz, which they miss by design (-430.2 ps of setup with ``scan_en`` free,
+clock tree stage, signoff-2). At the top, ``scan_en`` drives a tree of 17
+levels (placement, signoff-2) to the top's scan flops and clock gates and to
+the four slices' ``scan_en`` pins. Each slice has a further tree behind
+its pin, which the setup arc of ``scan_en`` in the slice views carries. The
+arrival at each scan-enable pin against the 10 ns shift clock comes from the
+closure run, in the table below.
+
+**To be filled from the sign-off of record.**
+
+===============================  ============  ============  ===========  ===========
+Scan-enable pins                 Latest, SS    Earliest, FF  Setup slack  Hold slack
+===============================  ============  ============  ===========  ===========
+``u_slice0/scan_en`` and inside
+``u_slice1/scan_en`` and inside
+``u_slice2/scan_en`` and inside
+``u_slice3/scan_en`` and inside
+Top scan flops on ``clk``
+Top scan flops on ``pclk``
+Top clock gates, test enable
+===============================  ============  ============  ===========  ===========
+
+6 Power
+=======
+
+6.1 Rails, pins and feed points
+-------------------------------
+
+Both levels have one supply, VDD and VSS. Their pins (hand-off abstracts of
+signoff-2) and the points at which sign-off feeds them (``[power]`` of
+``signoff/*.toml``) are given below. The
+top is fed at the chip's bumps over its M9 straps, one 16 um bump a strap
+every 40.5 um. The slice is fed where the top's M8 straps cross its M7 pins,
+in the frame of the north instances.
+
+=====  ====  =====  ===================  ======================================  ======
+Level  Rail  Layer  Straps               Feed points (um), k and j from 0        Points
+=====  ====  =====  ===================  ======================================  ======
+Slice  VDD   M7     57 of 0.544 um       x = 3.168 + 2.7 k, y = 2.23 + 10.8 j    399
+Slice  VSS   M7     57 of 0.544 um       x = 2.080 + 2.7 k, y = 9.83 + 10.8 j    399
+Top    VDD   M9     8 of 1.6 um          x = 13.2 + 40.5 k, y = 20.25 + 40.5 j   56
+Top    VSS   M9     8 of 1.6 um          x = 10.0 + 40.5 k, y = 20.25 + 40.5 j   56
+=====  ====  =====  ===================  ======================================  ======
+
+The straps lie at the x positions of the feed points. The chip connects to the
+top's M9 straps alone. In the south slices the VSS crossings fall within
+0.05 um of the north ones and the VDD crossings 4.45 um higher
+(slice-signoff-1).
+
+6.2 IR drop
+-----------
+
+The specification's 3% of static drop per rail is shared between the levels,
+because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
+the workload's activity are given below (signoff-2, est.). The sum is that of
+``check-ir-sum``, which adds the worst drop of each level wherever it lies.
+
+=====  ======  ======  =====  ==============================================
+Rail   Slice   Top     Sum    Worst place, slice and top (um)
+=====  ======  ======  =====  ==============================================
+VDD    0.36%   1.95%   2.30%  (38.1, 75.3), ``u_page1`` at (146.8, 134.0)
+VSS    0.41%   2.23%   2.64%  (121.2, 75.1), ``u_slice3`` at (241.8, 39.0)
+Limit  0.5%    2.5%    3%
+=====  ======  ======  =====  ==============================================
+
+6.3 Macro power
+---------------
+
+The power assumed for each macro is given below. The specification takes 3 mW
+for each register file and 5 mW for each page SRAM, and sign-off adds these
+figures to each macro's Liberty power at the workload (signoff-2, est.).
+
+======================  ===========  =============  =================  ==============
+Macro                   Count        Specification  Liberty, workload  Sign-off total
+======================  ===========  =============  =================  ==============
+``fakeregfile_128x64``  6 a slice    3 mW           5.5 mW             8.5 mW
+``fakeram_256x128``     4            5 mW           2.8 mW             7.8 mW
+``rqp_slice``           4            40 mW          n/a                54.5 mW
+======================  ===========  =============  =================  ==============
+
+The slice draws 54.5 mW at TT, 51.1 mW of it in its register files, and the
+top 271.2 mW with its four slices counted at 54.5 mW each (signoff-2, est.).
+A register file is counted at about 8.5 mW where the specification takes
+3 mW, so the IR figures of section 6.2 are conservative.
+
+7 Constraints
+=============
+
+7.1 Top port budgets
+--------------------
+
+The top's external delays by interface are given below, from
+``constraints/rqp_top_*.sdc`` and the ``[[timing.port]]`` tables of
+``signoff/rqp_top.limits.toml``. The reverse signal of a valid/ready pair
+takes its interface's budget, and all minimum delays are 0.
+
+================  ==================================  =====  =========  ==========
+Interface         Ports                               Clock  Func, max  Shift, max
+================  ==================================  =====  =========  ==========
+Ingress           ``in_*``                            clk    450 ps     4 ns
+Descriptor        ``desc_*``                          clk    550 ps     4 ns
+Host write        ``hw_*``                            clk    500 ps     4 ns
+Completion        ``cpl_*``                           clk    400 ps     4 ns
+APB               ``apb_*``                           pclk   4 ns       4 ns
+Scan, ``clk``     ``scan_en``, ``scan_*[10:0]``       clk    400 ps     4 ns
+Scan, ``pclk``    ``scan_in[11]``, ``scan_out[11]``   pclk   4 ns       4 ns
+================  ==================================  =====  =========  ==========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The delays
+are referred to the mean clock arrival at the port registers, through a
+reference pin near that mean in the hand-off SDC. The ports meet input setup
+by +66.6 ps at SS (``desc_valid``), output setup by +123.9 ps, input hold by
++12.2 ps at FF (``desc_data[62]``) and output hold by +50.5 ps, with 6.7 ps
+of clock skew over the 2,157 port registers against 50 ps (signoff-2).
+
+7.2 Slice first budgets
+-----------------------
+
+One slice constraint set serves all four instances. The first budgets give
+the top 60% of the period at every signal port (600 ps of external delay,
+minimum 0, and 6 ns in shift mode), with the top's driver and load. They
+stand in ``constraints/rqp_slice_common.sdc`` and are handed over as
+``constraints/rqp_slice_budget_first.sdc``. With them the slice alone meets
+setup by +16.0 ps at SS (``hw_ready`` into ``u_skid.count[2]``) and hold by
++12.9 ps at FF (signoff-2). Flat timing of the top with the routed slice in
+all four places gives the slack below in ps, at the pins for paths that enter
+or leave a slice (signoff-2, ``check-flat-timing``). The top itself reads
++73.9 ps of setup and +5.2 ps of hold in the same run.
+
+============  ==============  ================  =============  ===============
+Instance      Setup SS, pins  Setup SS, inside  Hold FF, pins  Hold FF, inside
+============  ==============  ================  =============  ===============
+``u_slice0``  +97.9           +60.0             +41.4          +13.0
+``u_slice1``  +77.8           +60.0             +36.3          +13.0
+``u_slice2``  +125.4          +60.0             +33.0          +13.0
+``u_slice3``  +93.1           +60.0             +37.3          +13.0
+============  ==============  ================  =============  ===============
+
+7.3 Slice rebudgeted budgets
+----------------------------
+
+The rebudget replaces the 600 ps by port group from flat timing across both
+levels. The table gives the external delay in ps and the flat setup slack of
+each instance with the rebudgeted set.
+
+**To be filled from the sign-off of record.**
+
+=========================  =====  ==========  ============  ============  ============  ============
+Slice ports                First  Rebudgeted  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
+=========================  =====  ==========  ============  ============  ============  ============
+``in_*`` inputs            600
+``in_page``                600
+``in_ready``               600
+``cfg_*`` in and out       600
+``hw_*`` outputs           600
+``hw_ready``               600
+``cpl_*`` outputs          600
+``cpl_ready``              600
+``rst_n``, ``scan_*``      600
+=========================  =====  ==========  ============  ============  ============  ============
+
+7.4 Timing exceptions
+---------------------
+
+The timing exceptions are listed below. All but the case analysis, which the
+mode files of both levels set, stand in ``constraints/rqp_top_common.sdc``,
+and both bounds carry ``-ignore_clock_latency``. Sign-off counts 8 exceptions
+over 336 endpoints at the top and 2 over none at the slice, the case analyses
+included (signoff-2).
+
+=============================  ==============================  ==========================================================
+Constraint                     Paths                           Reason
+=============================  ==============================  ==========================================================
+``set_max_delay 1000``         from ``rst_n`` and ``presetn``  asynchronous pins into synchronizers, bound for a budget
+``set_false_path -hold``       from ``rst_n`` and ``presetn``  asynchronous to both clocks
+``set_max_delay 1000``         ``pclk`` to ``clk`` and back    toggles and held fields settle within one core period
+``set_false_path -hold``       ``pclk`` to ``clk`` and back    asynchronous clocks, the bound above stays
+``set_case_analysis``          ``scan_en``                     0 in the functional mode at sign-off, 1 in shift mode
+=============================  ==============================  ==========================================================
+
+The functional SDC of the hand-off set leaves ``scan_en`` free, as the flow
+reads it. Sign-off sets ``scan_enable``, which holds it at 0, and functional
+timing outside test must do the same.
+
+8 Views and their limits
+========================
+
+8.1 Corners and driving cell
+----------------------------
+
+The Liberty views and parasitics come at the slow (SS), typical (TT) and fast
+(FF) corners, each Liberty view written in a session with that corner alone
+loaded. The GDS, abstract and netlist serve all corners, and the SDCs come by
+mode with the OCV and macro derates in them. The kit's extraction rules have
+one RC corner. The three SPEF files therefore carry the same parasitics, and
+sign-off reads 43.2 pF of wire capacitance in the slice and 181.1 pF in the
+top at each corner (signoff-2). Sign-off times both modes at SS, TT and FF
+with 5% OCV.
+
+The Liberty views are written without the driving cell of the constraints,
+because the view writer counts the clock port's driving cell into every arc.
+Each arc starts at the pin with the slew that the level above gives it.
+Without the driver the slice alone reads +4.4 ps of hold slack at FF at its
+inputs, against +11.8 ps with it (slice-route-1). The hand-off SDCs keep the
+driving cells. The top's sign-off sees the inside of a slice only through
+the view's minimum-period arc, +46.1 ps at SS (signoff-2), and flat timing
+covers the rest (section 7.2).
+
+8.2 Typical-only macro views
+----------------------------
+
+The register files (``fakeregfile_128x64``) and page SRAMs
+(``fakeram_256x128``) have a typical Liberty view only, which serves all three
+corners. The constraints derate their cell delays by 10% each way. Their read
+clock-to-output is 218 ps in that view and 240 ps with the derate (Block
+Specification, section 5). The figures below rest on these views and are
+estimates.
+
+* Every slack on a path into or out of a register file or page SRAM, at
+  either level and in flat timing, among them the page path from the banks to
+  the slices' ``in_page`` pins.
+* The slice view's arcs and minimum period where they pass the register
+  files, and the register files' minimum period (+843 ps of slack,
+  signoff-2).
+* All power and IR-drop figures of section 6.
+
+8.3 Open items
+--------------
+
+The design is not signed off. In signoff-2 the slice gave SIGNOFF PASS and the
+top SIGNOFF OPEN, with 28 checks passed and drc open. The open items of
+``signoff/pending`` are given below.
+
+=============================  ===============================================  ========================
+Item                           Figure and cause                                 Stand-in
+=============================  ===============================================  ========================
+``cells-top``                  42,048 routed cells against a ceiling of         none, ``check-cells``
+                               30,000, the plan being too low (signoff-2)       gives the figure
+``rqp_top:drc:rule/M4.S.2``    42 markers within the slices' register files,    ``check-nested-drc``
+                               whose LEF pins the deck draws at the slice but
+                               not at the top (signoff-2)
+``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (signoff-2)            ``check-nested-drc``
+=============================  ===============================================  ========================
+
+``check-nested-drc`` places each marker of the two rules within a register
+file, and fails on a marker placed in the spine. In signoff-2 the deck ran on
+179 of the top's 891 windows and 36 of the slice's 128, and no tool outside
+the project read the hand-off views.
