@@ -29,6 +29,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+
+# The pitch leaves the top 4.8 um of the core, where the register files'
+# channels end, fed only down the M5 straps. One more pair runs there, since
+# clock buffers at those channel ends read the slice's worst drop.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 74.600 \
+    -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {$strap_pitch / 2}] -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}
