@@ -127,18 +127,13 @@ HANDOFF_FILES += $(SLICE_HANDOFF_SDC)
 
 copy_file = mkdir -p $(@D) && cp $< $@
 
-# SLICE_PORT_FIGURES names the file, or the target of the rule that writes it,
-# with the slice's first and rebudgeted port figures and flat slack per
-# instance. Empty leaves it out of the set.
-SLICE_PORT_FIGURES    ?=
+# The slice's first and rebudgeted port figures and the flat slack of each
+# instance
 SLICE_HANDOFF_FIGURES := $(HANDOFF)/rqp_slice/port_figures.txt
-ifneq ($(SLICE_PORT_FIGURES),)
 HANDOFF_FILES += $(SLICE_HANDOFF_FIGURES)
-ifneq ($(SLICE_PORT_FIGURES),$(SLICE_HANDOFF_FIGURES))
+
 $(SLICE_HANDOFF_FIGURES): $(SLICE_PORT_FIGURES)
 	$(copy_file)
-endif
-endif
 
 handoff: $(HANDOFF)/MANIFEST
 
