@@ -109,9 +109,10 @@ C1    medium    The spine crossing count left out the page rows     Closed witho
                 that cross the inner SRAMs to reach the page mux,   with no marker, and its tightest gcell asks   runs/top-route-3.rst
                 which takes the count over a page SRAM to about     for 123% of what detailed routing can fill.
                 1,800 to 2,050 wires against 1,698 tracks at 60%.
-C2    medium    The placed block has about 145,000 cells against    Open. The budget is restated by part in the   ``check-cells`` (listed miss)
-                about 119,000 planned, and the placed top is over   specification; nothing is added or cut for
-                twice its planned 15,000 cells.                     size.
+C2    medium    The placed block has about 145,000 cells against    Closed. The plan is corrected to 22,000 a     ``check-cells``,
+                about 119,000 planned, and the placed top is over   slice and 27,500 at the top, synthesized      runs/rebudget-1.rst
+                twice its planned 15,000 cells.                     cells held to 1.5 times it; nothing is added
+                                                                    or cut for size.
 C3    low       No stated case needs the fourth skid entry, which   Held. The fourth entry absorbs a second       ``+test=stalls``
                 costs about 850 cells.                              cycle of ``hw_ready`` low without a freeze,
                                                                     and depth 4 is the legal depth nearest the

@@ -300,7 +300,8 @@ The first write latency is the cycle in which the packet's first write is
 accepted at ``hw_*`` less the cycle in which its start beat was accepted. It
 is 10 cycles for an isolated packet, against a bound of 12. The two spare
 cycles are kept for spine stages if the page path or the write merge misses
-the clock in flat timing (section 10.4). Without contention means that
+the clock in flat timing. Flat timing of the routed design meets the clock
+without them (section 10.4), so they stay unused. Without contention means that
 ``hw_ready`` is high, no refill stall, configuration slot or tail line falls
 in the packet's window, and no other slice's write is granted ahead of it.
 Every bench run prints ``FIGURE first_write_latency N``, the largest latency
@@ -741,8 +742,9 @@ gives 1,698, about 10% over the need. Without M2 the column would offer only
 1,328, so the strips hold no cells beyond those of the lanes over the column.
 The global route of the placed top left no gcell edge short of tracks, and
 9.4% of the die, most of it beside the SRAM column, asks for more than
-detailed routing can fill (runs/top-place-1.rst). Detailed routing of the top
-has not been reached (runs/top-route-1.rst).
+detailed routing can fill (runs/top-place-1.rst). The routed top of
+runs/rebudget-1.rst has no router marker, and its tightest gcell asks for
+134% of what detailed routing can fill (7.1% of the die above 100%).
 
 The realigner's log shifter sends 2 x (32 + 16 + 8 + 4 + 2 + 1) x 8 = 1,008
 wires (est.) across the middle of the slice's logic band. The band is about
@@ -767,21 +769,72 @@ Completion   ``cpl_*``                                         east       400 ps
 Scan         ``scan_*``                                        west       40% of 10 ns
 ===========  ================================================  =========  ===============
 
-The slice ports are budgeted 60% of the period to the top and 40% to the
-slice. One slice constraint set serves all four instances, with a 600 ps
-external delay on each signal port. It is rebudgeted once from flat timing
-with extracted parasitics across both levels, and the first and rebudgeted
-figures are handed over together.
+The slice ports were first budgeted 60% of the period to the top and 40% to
+the slice, with a 600 ps external delay on every signal port. They are
+rebudgeted from flat timing of the routed top with the routed slice in all
+four places, on extracted parasitics at SS for the latest figures and at FF
+for the earliest, in both modes. Each figure counts from the instance's own
+mean register clock arrival, as the slice's constraints do. An input's
+figure is its arrival at the slice's input buffer, and an output's is the
+period less the setup uncertainty and the required time at the input of the
+slice's output buffer. The worst of the four instances is taken for each
+port bus.
+
+The margins below cover later changes of the top. One constraint set still
+serves all four instances.
+
+=====================  =========  =============================================================
+Margin                 Figure     Basis
+=====================  =========  =============================================================
+Latest, added          50 ps      25 ps for the top's port registers to move within the clock
+                                  check's skew limit, and 25 ps for a repeater pair on a
+                                  rerouted spine wire at SS
+Earliest, taken        20 ps      the routed top's register skew at FF (17.2 ps, runs/signoff-2.rst),
+                                  rounded up
+=====================  =========  =============================================================
+
+``flow/slice_budget.py`` writes the table (``constraints/rqp_slice_budget.sdc``)
+and the sign-off's port entries from the flat reports, and fails on a port
+that they lack. ``scan_en`` is held by case analysis in both modes and keeps
+its first budget. The first budgets stay in
+``constraints/rqp_slice_budget_first.sdc``. The budgets of the rebudget
+(runs/rebudget-1.rst, from the layout of runs/signoff-2.rst) are given below
+in ps, beside the latest and earliest figures of that layout.
+
+============  ======  ===========  ==========  =============  ============
+Port bus      Dir     Latest seen  Max budget  Earliest seen  Min budget
+============  ======  ===========  ==========  =============  ============
+``in_data``   in      668          720         46             25
+``in_page``   in      689          740         103            80
+``in_side``   in      616          670         51             30
+``in_valid``  in      539          590         78             55
+``in_ready``  out     694          745         45             25
+``hw_data``   out     583          635         4              -20
+``hw_be``     out     483          535         6              -15
+``hw_addr``   out     470          520         6              -15
+``hw_valid``  out     721          775         36             15
+``hw_ready``  in      334          385         54             30
+``cpl_*``     out     341 to 618   395 to 670  11 to 56       -10 to 35
+``cpl_ready`` in      481          535         64             40
+``cfg_*``     both    439 to 664   490 to 715  41 to 73       20 to 50
+``rst_n``     in      446          500         62             40
+``scan_in``   in      642          695         29             5
+``scan_out``  out     707          760         72             50
+============  ======  ===========  ==========  =============  ============
+
+In shift mode the budgets are the same, except that ``scan_in`` and
+``scan_out`` take 4,295 and 4,360 ps after the top's 4 ns scan port budget.
+The spine takes far less of ``hw_ready`` than the first 600 ps, because the
+grant is registered near the slice pins, and more than 600 ps of the page
+row, the lane data and ``hw_valid``, which cross the spine. The top is built
+against the slice's timing view, so it uses whatever the slice leaves, and a
+later slice may need the spine to keep within these budgets.
 
 The page path sets the top's share at the slice input. The macro's 218 ps
 read becomes 240 ps with the derate, and 30 ps goes to uncertainty, which
 leaves about 330 ps (est.) for the page mux and about 180 um of repeated wire.
-If it does not fit, one of the spare cycles of section 4.2 takes a register
-stage on the page path. The grant to the slices is registered because
-``hw_ready`` taken straight to the west slices costs about 650 ps (est.)
-against the 600 ps share. Flat timing across both levels has not been run,
-because routing of the top stopped at the global route
-(runs/top-route-1.rst).
+The grant to the slices is registered because ``hw_ready`` taken straight to
+the west slices costs about 650 ps (est.) against the 600 ps share.
 
 10.5 IR drop
 ------------
@@ -807,31 +860,42 @@ The remaining budgets are given below.
 =====================  ========================  ==========================================================
 Budget                 Figure                    Basis
 =====================  ========================  ==========================================================
-Cells, slice           22,000 synthesized        21,893 at ``SKID_DEPTH`` 4 (runs/synth-1.rst), 22,244 with
-                                                 the registered reset, 8,514 of them registers
-                                                 (runs/slice-route-1.rst)
-Cells, slice           28,000 routed (est.)      24,161 placed besides taps, then clock and hold buffers
-                                                 (runs/slice-route-1.rst)
-Cells, top             27,500 synthesized        27,100 with 9,065 registers (runs/synth-1.rst), 10,229
-                                                 registers in runs/top-place-1.rst
-Cells, top             48,000 placed             48,031 with the repeaters of the broadcast and merge
-                                                 lanes (runs/top-place-1.rst)
-Cells, routed          155,000                   4 x 28,238 in the slices and 42,048 at the top, fill
-                                                 and taps left out (runs/signoff-2.rst)
-Cell ceiling           52,000 and 30,000         a slice and the top, twice the first plan
+Cells, slice           22,000 synthesized        22,404 at ``SKID_DEPTH`` 4, 8,518 of them registers
+                                                 (runs/rebudget-1.rst)
+Cells, top             27,500 synthesized        27,470 with 10,247 registers (runs/rebudget-1.rst)
+Size bar               1.5 times the plan        33,000 a slice and 41,250 at the top, synthesized cells
+                                                 without buffers and ties, held by ``check-cells``
+Cells, slice, routed   27,610                    25,937 placed (runs/rebudget-1.rst), not held to the bar
+Cells, top, routed     43,217                    37,642 placed (runs/rebudget-1.rst), not held to the bar
+Cells, routed          153,657                   4 x 27,610 in the slices and 43,217 at the top, fill
+                                                 left out (runs/rebudget-1.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
 =====================  ========================  ==========================================================
 
-The first plan gave 26,000 cells a slice and 15,000 for the top. No legal
-``SKID_DEPTH`` reaches the slice figure (20,463 cells at 2, 21,044 at 3 and
-21,893 at 4, runs/synth-1.rst), so the depth is 4, the nearest. The top is 1.8
-times its plan, because the write merge holds seven 634-bit stages and
-four-entry completion holds per slice (5,976 of its 9,065 registers). Nothing
-was padded or cut to meet the plan. The placed top is over the 30,000-cell
-ceiling. The power figures are to be replaced by the sustained workload's
-activity on the routed design.
+The first plan gave 26,000 cells a slice and 15,000 for the top, and left
+out the write merge's stages. The corrected plan is 22,000 a slice and 27,500
+for the top, synthesized with ``SKID_DEPTH`` 4. No legal ``SKID_DEPTH`` reaches
+the first slice figure (20,463 cells at 2, 21,044 at 3 and 21,893 at 4,
+runs/synth-1.rst), and the top holds seven 634-bit merge stages and
+four-entry completion holds per slice (5,976 of its registers). Nothing was
+padded or cut for size. The sign-off's own size check reads the locked
+``cells`` figures (52,000 and 30,000, twice the first plan) as the plan, so
+its bar is looser than the one above, and the pending list says so.
+
+Layout adds 16,034 cells to the top and 5,333 to each slice, and removes 287
+and 127, by the kinds given in runs/rebudget-1.rst (hold buffers, setup
+repeaters, port buffers, the clock tree and ties). The routed counts include
+the taps.
+
+The power estimates above were the planning figures. Sign-off measures power
+on the sustained workload's activity on the routed design: 54.3 mW for the
+slice (runs/rebudget-1.rst), of which the register files take about 51 mW,
+because the sign-off adds the specification's 3 mW for each register file to
+its own Liberty power (about 5.5 mW), so about 8.5 mW each. The IR figures
+of section 10.5 are therefore conservative against the specification's
+3 mW.
 
 11 Hand-off
 ===========
@@ -850,6 +914,13 @@ File                       Content
 ``LEVEL_shift.sdc``        shift-mode constraints as the timer wrote them
 ``LEVEL_CORNER.lib``       timing view at slow, typical and fast, one corner a session
 ``LEVEL_CORNER.spef``      parasitics at slow, typical and fast
+``LEVEL.odb``              routed database as the router wrote it
+``LEVEL_pins.txt``         pin order from the routed DEF (``flow/pin_order.py``): pin, direction,
+                           layer, edge, offset, byte lane or group
+``constraints/``           the slice's source constraints, with the rebudgeted table and the
+                           first 60/40 budgets (slice only)
+``port_figures.txt``       the spine's figures at each slice instance beside the first and
+                           rebudgeted budgets, and the flat slack of each instance (slice only)
 =========================  ==================================================================
 
 The timing views are written from the functional constraints without their
