@@ -254,23 +254,27 @@ at 1 GHz, which they miss by design (-430.2 ps of setup with ``scan_en`` free,
 clock tree stage, signoff-2). At the top, ``scan_en`` drives a tree of 17
 levels (placement, signoff-2) to the top's scan flops and clock gates and to
 the four slices' ``scan_en`` pins. Each slice has a further tree behind
-its pin, which the setup arc of ``scan_en`` in the slice views carries. The
-arrival at each scan-enable pin against the 10 ns shift clock comes from the
-closure run, in the table below.
+its pin, which the setup arc of ``scan_en`` in the slice views carries.
 
-**To be filled from the sign-off of record.**
+The arrival at each scan-enable pin was measured in flat timing of the
+routed design at SS with ``scan_en`` free (the ``enable`` run of ``make
+flat-top``), as the delay after the ``scan_en`` port. Shift mode leaves
+5,970 ps for it, the 10 ns period less the top's 4 ns scan port budget and
+the 30 ps setup uncertainty. The figures are given below (rebudget-1).
 
-===============================  ============  ============  ===========  ===========
-Scan-enable pins                 Latest, SS    Earliest, FF  Setup slack  Hold slack
-===============================  ============  ============  ===========  ===========
-``u_slice0/scan_en`` and inside
-``u_slice1/scan_en`` and inside
-``u_slice2/scan_en`` and inside
-``u_slice3/scan_en`` and inside
-Top scan flops on ``clk``
-Top scan flops on ``pclk``
-Top clock gates, test enable
-===============================  ============  ============  ===========  ===========
+=================  =================  ======================  ==============
+Part               Scan-enable pins   Latest after the port   Margin
+=================  =================  ======================  ==============
+Top                10,275             520.1 ps                5,450 ps
+``u_slice0``       8,540              451.7 ps                5,518 ps
+``u_slice1``       8,540              426.0 ps                5,544 ps
+``u_slice2``       8,540              470.3 ps                5,500 ps
+``u_slice3``       8,540              421.9 ps                5,548 ps
+=================  =================  ======================  ==============
+
+The pins are the SE pins of every scan flop and clock gate. The hold side of
+``scan_en`` was not measured, since a tester holds it for many shift cycles
+around each capture.
 
 6 Power
 =======
@@ -391,25 +395,29 @@ Instance      Setup SS, pins  Setup SS, inside  Hold FF, pins  Hold FF, inside
 7.3 Slice rebudgeted budgets
 ----------------------------
 
-The rebudget replaces the 600 ps by port group from flat timing across both
-levels. The table gives the external delay in ps and the flat setup slack of
-each instance with the rebudgeted set.
+The rebudget replaces the 600 ps by a budget for each port bus, from flat
+timing of the routed design of signoff-2, as the Block Specification gives
+in its section on port budgets (``constraints/rqp_slice_budget.sdc``, with the
+first set in ``constraints/rqp_slice_budget_first.sdc``). The flat slack of
+each instance on the rebuilt design is given below in ps, setup at SS and hold
+at FF in the functional mode (rebudget-1, flow extraction). Shift mode reads
+the same hold and over 5.5 ns of setup.
 
-**To be filled from the sign-off of record.**
+=======================  ============  ============  ============  ============
+Paths                    ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
+=======================  ============  ============  ============  ============
+Setup across its pins    117.7         114.7         97.1          115.7
+Setup inside             18.0          18.0          18.0          18.0
+Hold across its pins     40.0          36.1          41.2          33.0
+Hold inside              14.4          14.4          14.4          14.4
+=======================  ============  ============  ============  ============
 
-=========================  =====  ==========  ============  ============  ============  ============
-Slice ports                First  Rebudgeted  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
-=========================  =====  ==========  ============  ============  ============  ============
-``in_*`` inputs            600
-``in_page``                600
-``in_ready``               600
-``cfg_*`` in and out       600
-``hw_*`` outputs           600
-``hw_ready``               600
-``cpl_*`` outputs          600
-``cpl_ready``              600
-``rst_n``, ``scan_*``      600
-=========================  =====  ==========  ============  ============  ============  ============
+``port_figures.txt`` in the hand-off set lists the spine's figure at each
+instance beside both budgets. The rebuilt top takes up to 95.6 ps more of
+four slice outputs than their budgets, and ``in_page`` arrives up to 3.1 ps
+late and 0.4 ps early against its budget, because the top is built against
+the slice's timing view. A later slice that uses its whole budget on those
+ports needs the top to be repaired against it.
 
 7.4 Timing exceptions
 ---------------------
