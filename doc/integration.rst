@@ -13,9 +13,12 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-Figures of signoff-2 were measured on the databases of the second whole
-sign-off, by the sign-off command, by the project's own checks (``check-*``)
-or in the layout logs of that build. Figures marked (est.) are estimates, as
+The design as handed over is that of rebudget-1 and signoff-3, whose slice
+ports were rebudgeted from flat timing. Figures of signoff-2 were measured on
+the databases of the second whole sign-off, before the rebudget, by the
+sign-off command, by the project's own checks (``check-*``) or in the layout
+logs of that build. They were not read again on the rebuilt design, whose
+outline, pins, floorplan and clock structure are the same. Figures marked (est.) are estimates, as
 are all power and IR-drop figures and every slack on a path into or out of a
 register file or page SRAM (section 8.2). The design is not signed off
 (section 8.3).
@@ -109,7 +112,8 @@ hand-off abstracts of signoff-2. M1 carries only the cells' pins and rails.
 =====  ========  ========  =================================================  ===========
 Level  Signals   Clocks    Supply grid                                        Supply pins
 =====  ========  ========  =================================================  ===========
-Slice  M2 to M6  M4 to M6  M1 and M2 rails, M5 and M6 straps (5.4 um), M5     M7 straps
+Slice  M2 to M6  M4 to M6  M1 and M2 rails, M5 and M6 straps (5.4 um), an M6  M7 straps
+                           pair along the north core edge (rebudget-1), M5
                            straps over the register files (0.9 um)
 Top    M2 to M7  M4 to M7  M1 and M2 rails, M5 to M7 straps in the spine, M8  M9 straps
                            (10.8 um) and M9 (40.5 um) over the die
