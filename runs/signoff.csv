@@ -3,32 +3,32 @@ rqp_slice,bench_first_write_latency,11
 rqp_slice,bench_ingress_permille,1000
 rqp_slice,bench_ingress_permille_headroom2,511
 rqp_slice,bench_ingress_permille_many_queues,986
-rqp_slice,cell_area_um2,4985.86
+rqp_slice,cell_area_um2,4907.76
 rqp_slice,core_area_um2,11676.4
 rqp_slice,die_area_um2,12177.4
 rqp_slice,excepted_endpoints,0
 rqp_slice,exceptions,2
-rqp_slice,hold_slack_ns,0.012932
+rqp_slice,hold_slack_ns,0.01369
 rqp_slice,period_ns,1
-rqp_slice,power_mw,54.4825
-rqp_slice,setup_slack_ns,0.015989
-rqp_slice,synth_cells,22308
+rqp_slice,power_mw,54.2912
+rqp_slice,setup_slack_ns,0.024752
+rqp_slice,synth_cells,22404
 rqp_slice,timed_endpoints,36634
-rqp_slice,wire_length_um,251848
+rqp_slice,wire_length_um,248168
 rqp_top,bench_first_write_latency,11
 rqp_top,bench_ingress_permille,1000
 rqp_top,bench_ingress_permille_headroom2,511
 rqp_top,bench_ingress_permille_many_queues,986
-rqp_top,cell_area_um2,6706.54
+rqp_top,cell_area_um2,6749.64
 rqp_top,core_area_um2,35189
 rqp_top,die_area_um2,85854.2
 rqp_top,excepted_endpoints,336
 rqp_top,exceptions,8
-rqp_top,hold_slack_ns,0.012239
+rqp_top,hold_slack_ns,0.008329
 rqp_top,max_delays_ns,1
 rqp_top,period_ns,1
-rqp_top,power_mw,271.151
-rqp_top,setup_slack_ns,0.06664
+rqp_top,power_mw,270.518
+rqp_top,setup_slack_ns,0.058371
 rqp_top,synth_cells,27470
 rqp_top,timed_endpoints,49550
-rqp_top,wire_length_um,1.02124e+06
+rqp_top,wire_length_um,1.05113e+06
