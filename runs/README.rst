@@ -29,6 +29,8 @@ slice-signoff-1  slice routed, sign-off by group          +16.0     0         +1
 signoff-1        whole sign-off, both levels              +49.7     0         +6.3    0         2 rules  slice PASS, top FAIL (structure, drc)
 top-route-3      top rebuilt, tree at 18 ps, hold 15 ps   +64.7     0         +15.1   0         0        6,707 um2 spine cells
 signoff-2        whole sign-off, both levels              +66.6     0         +12.2   0         2 rules  slice PASS, top OPEN (drc, tool rows)
+rebudget-1       slice rebudgeted, both levels rebuilt    +50.2     0         +10.1   0         0        slice 4,908 um2, top 6,750 um2 cells
+signoff-3        whole sign-off, rebudgeted design        +58.4     0         +8.3    0         2 rules  slice PASS, top OPEN (drc, tool rows)
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -50,3 +52,7 @@ The records are:
   checks and the placement of the top's drc markers.
 * ``mutants-1.rst``: the five surviving mutants, two new bench cases that
   kill two of them, and why the other three are not observable.
+* ``rebudget-1.rst``: the slice's ports rebudgeted from flat timing, the flat
+  port reference, the slice's north strap, and both levels rebuilt.
+* ``signoff-3.rst``: the third whole sign-off, on the rebudgeted design, with
+  a second draw of the top's decks and the own checks.
