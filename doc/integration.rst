@@ -312,34 +312,38 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (signoff-2, est.). The sum is that of
+the workload's activity are given below (signoff-3, est.). The sum is that of
 ``check-ir-sum``, which adds the worst drop of each level wherever it lies.
 
 =====  ======  ======  =====  ==============================================
 Rail   Slice   Top     Sum    Worst place, slice and top (um)
 =====  ======  ======  =====  ==============================================
-VDD    0.36%   1.95%   2.30%  (38.1, 75.3), ``u_page1`` at (146.8, 134.0)
-VSS    0.41%   2.23%   2.64%  (121.2, 75.1), ``u_slice3`` at (241.8, 39.0)
+VDD    0.46%   1.96%   2.41%  (47.8, 75.3), ``u_page1`` at (146.8, 134.0)
+VSS    0.42%   2.22%   2.64%  (47.8, 75.6), ``u_slice3`` at (241.8, 39.0)
 Limit  0.5%    2.5%    3%
 =====  ======  ======  =====  ==============================================
+
+The slice's worst places are clock buffers at the north end of a register
+file's pin channel. An M6 strap pair along the slice's north core edge took
+that drop from 0.60% to 0.46% (rebudget-1).
 
 6.3 Macro power
 ---------------
 
 The power assumed for each macro is given below. The specification takes 3 mW
 for each register file and 5 mW for each page SRAM, and sign-off adds these
-figures to each macro's Liberty power at the workload (signoff-2, est.).
+figures to each macro's Liberty power at the workload (signoff-3, est.).
 
 ======================  ===========  =============  =================  ==============
 Macro                   Count        Specification  Liberty, workload  Sign-off total
 ======================  ===========  =============  =================  ==============
 ``fakeregfile_128x64``  6 a slice    3 mW           5.5 mW             8.5 mW
 ``fakeram_256x128``     4            5 mW           2.8 mW             7.8 mW
-``rqp_slice``           4            40 mW          n/a                54.5 mW
+``rqp_slice``           4            40 mW          n/a                54.3 mW
 ======================  ===========  =============  =================  ==============
 
-The slice draws 54.5 mW at TT, 51.1 mW of it in its register files, and the
-top 271.2 mW with its four slices counted at 54.5 mW each (signoff-2, est.).
+The slice draws 54.3 mW at TT, 51.1 mW of it in its register files, and the
+top 270.5 mW with its four slices counted at 54.3 mW each (signoff-3, est.).
 A register file is counted at about 8.5 mW where the specification takes
 3 mW, so the IR figures of section 6.2 are conservative.
 
@@ -491,22 +495,24 @@ estimates.
 8.3 Open items
 --------------
 
-The design is not signed off. In signoff-2 the slice gave SIGNOFF PASS and the
-top SIGNOFF OPEN, with 28 checks passed and drc open. The open items of
-``signoff/pending`` are given below.
+The design is not signed off. In signoff-3 the slice gave SIGNOFF PASS, also
+under the release bars, and the top SIGNOFF OPEN, with 28 checks passed and
+drc open. The open items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
 Item                           Figure and cause                                 Stand-in
 =============================  ===============================================  ========================
-``cells-top``                  42,048 routed cells against a ceiling of         none, ``check-cells``
-                               30,000, the plan being too low (signoff-2)       gives the figure
+``limits-cells``               the locked ``cells`` figures are twice the       ``check-cells``, on the
+                               first plan, which sign-off reads as the plan,    corrected plan
+                               so its size bar is looser than the plan's
 ``rqp_top:drc:rule/M4.S.2``    42 markers within the slices' register files,    ``check-nested-drc``
                                whose LEF pins the deck draws at the slice but
-                               not at the top (signoff-2)
-``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (signoff-2)            ``check-nested-drc``
+                               not at the top (signoff-3)
+``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (signoff-3)            ``check-nested-drc``
 =============================  ===============================================  ========================
 
 ``check-nested-drc`` places each marker of the two rules within a register
-file, and fails on a marker placed in the spine. In signoff-2 the deck ran on
-179 of the top's 891 windows and 36 of the slice's 128, and no tool outside
-the project read the hand-off views.
+file, and fails on a marker placed in the spine. In signoff-3 the deck ran on
+179 of the top's 891 windows and 36 of the slice's 128, and a second draw
+(``--seed 7``) on 179 other windows of the top showed the same two rules
+only. No tool outside the project read the hand-off views.
