@@ -848,9 +848,10 @@ for each rail cover it, and the measured die brings the density down to about
 placement of the top, with 40 mW a slice and 5 mW an SRAM, is 1.32% on VDD
 and 1.81% on VSS (est., runs/top-place-1.rst), with 3 mW for each
 ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``. The sign-off
-runs on the workload's activity measure 0.41% in the slice and 2.23% at the
-top, and the own check adds them to 2.30% on VDD and 2.64% on VSS (est.,
-runs/signoff-2.rst).
+runs on the workload's activity measure 0.46% in the slice and 2.22% at the
+top, and the own check adds them to 2.41% on VDD and 2.64% on VSS (est.,
+runs/signoff-3.rst). The slice's figure needs the M6 strap pair along its
+north core edge, without which it read 0.60% (runs/rebudget-1.rst).
 
 10.6 Cells, threshold voltage and power
 ---------------------------------------
@@ -891,7 +892,8 @@ the taps.
 
 The power estimates above were the planning figures. Sign-off measures power
 on the sustained workload's activity on the routed design: 54.3 mW for the
-slice (runs/rebudget-1.rst), of which the register files take about 51 mW,
+slice and 270.5 mW for the top (runs/signoff-3.rst), of which the slice's
+register files take about 51 mW,
 because the sign-off adds the specification's 3 mW for each register file to
 its own Liberty power (about 5.5 mW), so about 8.5 mW each. The IR figures
 of section 10.5 are therefore conservative against the specification's
