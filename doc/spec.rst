@@ -801,26 +801,26 @@ its first budget. The first budgets stay in
 (runs/rebudget-1.rst, from the layout of runs/signoff-2.rst) are given below
 in ps, beside the latest and earliest figures of that layout.
 
-============  ======  ===========  ==========  =============  ============
-Port bus      Dir     Latest seen  Max budget  Earliest seen  Min budget
-============  ======  ===========  ==========  =============  ============
-``in_data``   in      668          720         46             25
-``in_page``   in      689          740         103            80
-``in_side``   in      616          670         51             30
-``in_valid``  in      539          590         78             55
-``in_ready``  out     694          745         45             25
-``hw_data``   out     583          635         4              -20
-``hw_be``     out     483          535         6              -15
-``hw_addr``   out     470          520         6              -15
-``hw_valid``  out     721          775         36             15
-``hw_ready``  in      334          385         54             30
-``cpl_*``     out     341 to 618   395 to 670  11 to 56       -10 to 35
-``cpl_ready`` in      481          535         64             40
-``cfg_*``     both    439 to 664   490 to 715  41 to 73       20 to 50
-``rst_n``     in      446          500         62             40
-``scan_in``   in      642          695         29             5
-``scan_out``  out     707          760         72             50
-============  ======  ===========  ==========  =============  ============
+=============  ======  ===========  ==========  =============  ============
+Port bus       Dir     Latest seen  Max budget  Earliest seen  Min budget
+=============  ======  ===========  ==========  =============  ============
+``in_data``    in      668          720         46             25
+``in_page``    in      689          740         103            80
+``in_side``    in      616          670         51             30
+``in_valid``   in      539          590         78             55
+``in_ready``   out     694          745         45             25
+``hw_data``    out     583          635         4              -20
+``hw_be``      out     483          535         6              -15
+``hw_addr``    out     470          520         6              -15
+``hw_valid``   out     721          775         36             15
+``hw_ready``   in      334          385         54             30
+``cpl_*``      out     341 to 618   395 to 670  11 to 56       -10 to 35
+``cpl_ready``  in      481          535         64             40
+``cfg_*``      both    439 to 664   490 to 715  41 to 73       20 to 50
+``rst_n``      in      446          500         62             40
+``scan_in``    in      642          695         29             5
+``scan_out``   out     707          760         72             50
+=============  ======  ===========  ==========  =============  ============
 
 In shift mode the budgets are the same, except that ``scan_in`` and
 ``scan_out`` take 4,295 and 4,360 ps after the top's 4 ns scan port budget.
