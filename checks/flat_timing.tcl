@@ -90,13 +90,10 @@ foreach slice $slices {
 # nearest the mean of the top's registers, and not from all registers.
 source flow/port_reference.tcl
 set ::clock_tree_built 1
-create_clock -name clk -period 1000 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-if {[catch {reference_pin [register_latencies clk top]} pin]} {
+if {[catch name_top_reference pin]} {
     fail "port reference: $pin"
     verdict
 }
-set ::port_reference_pin(clk) $pin
 puts "port reference: $pin"
 
 # Functional mode as sign-off reads it, with scan_en held low

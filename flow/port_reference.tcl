@@ -48,3 +48,11 @@ proc reference_pin {latencies} {
     }
     lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1
 }
+
+# The register that the top's own session takes as its ports' reference,
+# named before the constraints are read; they create the clock again.
+proc name_top_reference {} {
+    create_clock -name clk -period 1000 [get_ports clk]
+    set_propagated_clock [get_clocks clk]
+    set ::port_reference_pin(clk) [reference_pin [register_latencies clk top]]
+}

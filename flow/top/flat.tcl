@@ -37,9 +37,7 @@ foreach slice $slices {
 # of its own registers. The same register is named here before the
 # constraints are read, or the slices' registers would pull the mean.
 set ::clock_tree_built 1
-create_clock -name clk -period 1000 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set ::port_reference_pin(clk) [reference_pin [register_latencies clk top]]
+name_top_reference
 
 # ------------------------------------------------------------------
 # Mode
