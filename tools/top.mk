@@ -54,7 +54,8 @@ $(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb $(call sum,flow/scan_swap.tcl)
 	grep -E '^scan swap' $(@D)/scan.log
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
-$(TOP_FLOW)/placed.odb: $(TOP_FLOW)/scan.odb $(call sum,flow/top/place.tcl) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
+# The placed DEF is drawn for the picture, so it is named as a target too.
+$(TOP_FLOW)/placed.odb $(TOP_FLOW)/placed.def &: $(TOP_FLOW)/scan.odb $(call sum,flow/top/place.tcl) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
 	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
