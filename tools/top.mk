@@ -177,8 +177,13 @@ $(HANDOFF)/rqp_slice/rqp_slice_pins.txt: $(SLICE_FLOW)/final.def $(SLICE_FLOW)/f
 $(HANDOFF)/rqp_top/rqp_top_pins.txt: $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(call sum,flow/pin_order.py)
 	python3 flow/pin_order.py --top rqp_top --def $(TOP_FLOW)/final.def --netlist $(TOP_FLOW)/final.v --out $@
 
+# A file left from an earlier set would be handed over unlisted: remove it.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF) && files="$(sort $(HANDOFF_FILES:$(HANDOFF)/%=%))" && \
+	    printf '%s\n' $$files | sort > ../handoff_files.txt && \
+	    find . -type f ! -name MANIFEST -printf '%P\n' | sort | comm -23 - ../handoff_files.txt \
+	    | while read -r stale; do echo "removed, not in the set: $$stale"; rm -- "$$stale"; done && \
+	    find . -mindepth 1 -type d -empty -delete && \
 	    width=$$(printf '%s\n' file $$files | awk '{ if (length > width) width = length } END { print width }') && { \
 	    printf '%-*s %10s  %s\n' $$width file bytes sha256; \
 	    for file in $$files; do \
