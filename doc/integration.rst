@@ -14,14 +14,14 @@ given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
 The design as handed over is that of rebudget-1 and signoff-3, whose slice
-ports were rebudgeted from flat timing. Figures of signoff-2 were measured on
-the databases of the second whole sign-off, before the rebudget, by the
-sign-off command, by the project's own checks (``check-*``) or in the layout
-logs of that build. They were not read again on the rebuilt design, whose
-outline, pins, floorplan and clock structure are the same. Figures marked (est.) are estimates, as
-are all power and IR-drop figures and every slack on a path into or out of a
-register file or page SRAM (section 8.2). The design is not signed off
-(section 8.3).
+ports were rebudgeted from flat timing. Figures of signoff-3 were read from
+the build of that run, in the reports of the sign-off command, the outputs of
+the project's own checks (``check-*``), the layout logs and the hand-off
+views. Figures of signoff-2 are left only in section 7.2, because they time
+the slice built on its first budgets, before the rebudget. Figures marked
+(est.) are estimates, as are all power and IR-drop figures and every slack on
+a path into or out of a register file or page SRAM (section 8.2). The design
+is not signed off (section 8.3).
 
 1 Hand-off set
 ==============
@@ -57,8 +57,8 @@ with a port-figure table of both and of the flat slack at each instance
 From a clean checkout, ``make handoff`` builds both levels through routing,
 the GDS merge and the views, and then gathers the set. ``make signoff`` also
 runs the sign-off command on the slice and the top, then the project's own
-checks. It took 28 minutes for the slice and 85 for the top, 72 of them in
-the top's drc (signoff-2). The build needs the implementation tools listed in
+checks. It took 28 minutes for the slice and 67 for the top, whose drc ran
+for 67 minutes (signoff-3). The build needs the implementation tools listed in
 ``tools/README.rst``, the flow's ASAP7 platform and the ``signoff`` command.
 
 2 Placement
@@ -66,7 +66,7 @@ the top's drc (signoff-2). The build needs the implementation tools listed in
 
 The die is a 2x2 of slices around a horizontal spine. The north slices stand
 R0 and the south slices MX, so all four pin edges face the spine with byte
-lane 0 at the west end. The instances in the layout of signoff-2 are listed
+lane 0 at the west end. The instances in the layout of signoff-3 are listed
 below, each origin being the lower-left corner of the outline as in DEF.
 
 ============  ===============  ===========  ====================
@@ -78,28 +78,28 @@ Instance      Origin (um)      Orientation  Queues
 ``u_slice3``  164.16, 0        MX           768 to 1023
 ============  ===============  ===========  ====================
 
-The channel between west and east slices is 8.10 um (signoff-2), which puts
+The channel between west and east slices is 8.10 um (signoff-3), which puts
 the east slices on the 0.432 um grid of the slice's M3 and M5 pins. The spine
 fills the 112.05 um between the slice rows (y = 78.03 to 190.08 um), and its
 cell rows start 1.08 um inside the slices' pin edges. The page SRAMs
 (16.72 x 84.0 um) stand upright side by side at x = 111.672, 138.402, 165.132
 and 191.862 um and y = 92.064 um, banks 0 and 2 MY and banks 1 and 3 R0
-(signoff-2, unchanged since top-place-1).
+(signoff-3, unchanged since top-place-1).
 
 The outlines and pin edges are given below, in the frame of each level, from
-the routed DEFs of signoff-2.
+the routed DEFs of signoff-3.
 
 =====  ===============  =====  ===============================  ======  =========
 Level  Outline (um)     Pins   Edge                             Layers  Spacing
 =====  ===============  =====  ===============================  ======  =========
-Slice  156.06 x 78.03   1,576  south, x = 1.99 to 154.37 um     M3, M5  0.097 um
+Slice  156.06 x 78.03   1,576  south, x = 1.99 to 154.04 um     M3, M5  0.097 um
 Top    320.22 x 268.11  822    west, y = 80.03 to 188.11 um     M4, M6  0.132 um
 Top    320.22 x 268.11  785    east, y = 80.03 to 188.08 um     M4, M6  0.138 um
 =====  ===============  =====  ===============================  ======  =========
 
 Pins alternate between the two layers and keep 2 um from the corners. The
 slice edge holds byte lanes 0 to 31 up to x = 54.4 um, the control group up
-to 101.6 um and lanes 32 to 63, each lane with its ``in_data``, ``hw_data``
+to 101.5 um and lanes 32 to 63, each lane with its ``in_data``, ``hw_data``
 and ``hw_be`` bits side by side. The top's west edge holds, from south to
 north, the descriptor port, ingress lanes 0 to 31, the control group at
 y = 130.8 to 143.0 um, lanes 32 to 63 and the APB port from y = 176.8 um. The
@@ -107,7 +107,7 @@ east edge holds host write lanes 0 to 31, the address and completion ports at
 y = 119.7 to 148.4 um, and lanes 32 to 63.
 
 The layers of each level are given below, from the flow settings and the
-hand-off abstracts of signoff-2. M1 carries only the cells' pins and rails.
+hand-off abstracts of signoff-3. M1 carries only the cells' pins and rails.
 
 =====  ========  ========  =================================================  ===========
 Level  Signals   Clocks    Supply grid                                        Supply pins
@@ -127,49 +127,49 @@ die, and the chip reaches the top only at its edge pins and its M9 straps.
 ========
 
 ``clk`` enters the top's west edge at y = 134.51 um on M4 and the slice's
-south edge at x = 81.37 um on M3 (signoff-2 layout). It runs at 1.0 ns in the
+south edge at x = 81.37 um on M3 (signoff-3 layout). It runs at 1.0 ns in the
 functional mode and 10 ns in shift mode. ``pclk`` enters the top's west edge
 at y = 176.78 um on M6, runs at 10 ns asynchronous to ``clk``, and clocks only
 the APB slave and the APB half of the bridge, through a tree of 6 buffers over
-90 flops at the west end (signoff-2). Both clocks carry 30 ps of setup and
+90 flops at the west end (signoff-3). Both clocks carry 30 ps of setup and
 8 ps of hold uncertainty.
 
 The arrival of ``clk`` at the registers of each level, from that level's
-clock pin, is given below in ps (signoff-2). ``check-clock`` counts the
+clock pin, is given below in ps (signoff-3). ``check-clock`` counts the
 ``clk`` pins of all registers and macros of the level. The sign-off mean is
 that over the port registers, to which the port delays are referred. The view
 figure is the clock-tree-path arc of the hand-off Liberty view at 20 ps of
 input slew, rise, least to most. ``pclk`` arrives at its port registers
-95.7 ps after its pin at SS, 68.1 ps at TT and 52.8 ps at FF, with 0.5 ps of
-skew (signoff-2).
+93.0 ps after its pin at SS, 66.6 ps at TT and 52.0 ps at FF, with 0.7 ps of
+skew (signoff-3).
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice SS     Slice FF     Top SS       Top FF
 =====================================  ===========  ===========  ===========  ===========
-Mean, ``check-clock``                  221.0        124.6        439.1        258.0
-Earliest to latest, ``check-clock``    212.6-230.9  117.8-132.0  429.4-448.7  250.1-267.4
-Skew (limit 25)                        18.3         14.3         19.3         17.2
-Mean at the port registers, sign-off   202.5        115.0        412.0        242.5
-Clock-tree path of the timing view     175.6-203.5  102.6-121.3  366.8-415.7  221.6-250.9
+Mean, ``check-clock``                  230.2        130.5        413.5        247.6
+Earliest to latest, ``check-clock``    221.9-242.2  123.4-142.5  405.3-426.7  239.9-259.3
+Skew (limit 25)                        20.3         19.1         21.5         19.4
+Mean at the port registers, sign-off   210.0        119.9        387.6        232.5
+Clock-tree path of the timing view     180.3-214.3  107.6-131.3  357.1-407.0  215.1-247.9
 =====================================  ===========  ===========  ===========  ===========
 
-The worst clock slew at a register pin is 31.7 ps in the slice and 34.0 ps
-at the top, at TT against a limit of 60 ps (signoff-2).
+The worst clock slew at a register pin is 31.5 ps in the slice and 35.4 ps
+at the top, at TT against a limit of 60 ps (signoff-3).
 
 The top's tree takes each slice clock pin as a sink whose insertion delay is
 the clock-tree path of the slice's slow and fast views. Before routing it
-places the pins 203.1 to 210.2 ps ahead of the top's mean register arrival at
-SS and 114.6 to 118.2 ps ahead at FF (clock tree stage, signoff-2). The routed
-result is given below in ps (signoff-2, ``check-clock``), with the pin
+places the pins 208.1 to 214.7 ps ahead of the top's mean register arrival at
+SS and 118.8 to 126.9 ps ahead at FF (clock tree stage, signoff-3). The routed
+result is given below in ps (signoff-3, ``check-clock``), with the pin
 arrival derived as the slice's register arrival less its mean above.
 
 ============  =======  =======  =========================  =========================
 Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
 ============  =======  =======  =========================  =========================
-``u_slice0``  215.8    131.7    -2.3                       -1.7
-``u_slice1``  221.3    132.2    +3.1                       -1.2
-``u_slice2``  216.8    131.6    -1.3                       -1.9
-``u_slice3``  220.7    132.6    +2.6                       -0.8
+``u_slice0``  190.2    115.0    +6.8                       -2.0
+``u_slice1``  194.3    122.6    +11.0                      +5.6
+``u_slice2``  190.5    116.1    +7.1                       -1.0
+``u_slice3``  194.9    122.3    +11.6                      +5.3
 ============  =======  =======  =========================  =========================
 
 4 Resets
@@ -226,7 +226,7 @@ only once that ``rst_n`` has been high for two cycles.
 ----------
 
 The top has twelve chains, eight of which run through the slices. The chains
-of the routed netlists are listed below (signoff-2, ``check-scan-top``). An
+of the routed netlists are listed below (signoff-3, ``check-scan-top``). An
 inverting chain delivers each bit at ``scan_out`` inverted.
 
 =========================  ====================================  =====  ===========  =========
@@ -244,7 +244,7 @@ At the slice level the same two chains run from ``scan_in[1:0]`` to
 and none ends on the first stage of a synchronizer. The longest needs 4,259
 shift cycles, 42.6 us at the 10 ns shift clock. In shift mode ``scan_en`` is
 1, which also opens the clock gates, and every port takes 40% of the shift
-period outside the top. The flush of signoff-2 drove ``clk`` and ``pclk``
+period outside the top. The flush of signoff-3 drove ``clk`` and ``pclk``
 from one tester clock at 10 ns, with both resets low. It shifted 8,582 cycles
 through all twelve chains and found no wrong or unknown bit
 (``check-scan-top``), as did the slice's flush (``check-scan-slice``).
@@ -254,9 +254,9 @@ through all twelve chains and found no wrong or unknown bit
 
 Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift
 mode, so it times no edge of ``scan_en``. The layout flow times its edges only
-at 1 GHz, which they miss by design (-430.2 ps of setup with ``scan_en`` free,
-clock tree stage, signoff-2). At the top, ``scan_en`` drives a tree of 17
-levels (placement, signoff-2) to the top's scan flops and clock gates and to
+at 1 GHz, which they miss by design (-123.8 ps of setup with ``scan_en`` free,
+clock tree stage, signoff-3). At the top, ``scan_en`` drives a tree of 16
+levels (placement, signoff-3) to the top's scan flops and clock gates and to
 the four slices' ``scan_en`` pins. Each slice has a further tree behind
 its pin, which the setup arc of ``scan_en`` in the slice views carries.
 
@@ -287,7 +287,7 @@ around each capture.
 -------------------------------
 
 Both levels have one supply, VDD and VSS. Their pins (hand-off abstracts of
-signoff-2) and the points at which sign-off feeds them (``[power]`` of
+signoff-3) and the points at which sign-off feeds them (``[power]`` of
 ``signoff/*.toml``) are given below. The
 top is fed at the chip's bumps over its M9 straps, one 16 um bump a strap
 every 40.5 um. The slice is fed where the top's M8 straps cross its M7 pins,
@@ -373,9 +373,9 @@ Scan, ``pclk``    ``scan_in[11]``, ``scan_out[11]``   pclk   4 ns       4 ns
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The delays
 are referred to the mean clock arrival at the port registers, through a
 reference pin near that mean in the hand-off SDC. The ports meet input setup
-by +66.6 ps at SS (``desc_valid``), output setup by +123.9 ps, input hold by
-+12.2 ps at FF (``desc_data[62]``) and output hold by +50.5 ps, with 6.7 ps
-of clock skew over the 2,157 port registers against 50 ps (signoff-2).
+by +86.3 ps at SS (``desc_valid``), output setup by +152.7 ps, input hold by
++8.3 ps at FF (``desc_data[10]``) and output hold by +50.6 ps, with 7.5 ps
+of clock skew over the 2,158 port registers against 50 ps (signoff-3).
 
 7.2 Slice first budgets
 -----------------------
@@ -434,7 +434,7 @@ The timing exceptions are listed below. All but the case analysis, which the
 mode files of both levels set, stand in ``constraints/rqp_top_common.sdc``,
 and both bounds carry ``-ignore_clock_latency``. Sign-off counts 8 exceptions
 over 336 endpoints at the top and 2 over none at the slice, the case analyses
-included (signoff-2).
+included (signoff-3).
 
 =============================  ==============================  ==========================================================
 Constraint                     Paths                           Reason
@@ -461,8 +461,8 @@ The Liberty views and parasitics come at the slow (SS), typical (TT) and fast
 loaded. The GDS, abstract and netlist serve all corners, and the SDCs come by
 mode with the OCV and macro derates in them. The kit's extraction rules have
 one RC corner. The three SPEF files therefore carry the same parasitics, and
-sign-off reads 43.2 pF of wire capacitance in the slice and 181.1 pF in the
-top at each corner (signoff-2). Sign-off times both modes at SS, TT and FF
+sign-off reads 42.4 pF of wire capacitance in the slice and 184.5 pF in the
+top at each corner (signoff-3). Sign-off times both modes at SS, TT and FF
 with 5% OCV.
 
 The Liberty views are written without the driving cell of the constraints,
@@ -471,8 +471,8 @@ Each arc starts at the pin with the slew that the level above gives it.
 Without the driver the slice alone reads +4.4 ps of hold slack at FF at its
 inputs, against +11.8 ps with it (slice-route-1). The hand-off SDCs keep the
 driving cells. The top's sign-off sees the inside of a slice only through
-the view's minimum-period arc, +46.1 ps at SS (signoff-2), and flat timing
-covers the rest (section 7.2).
+the view's minimum-period arc, +18.0 ps at SS (signoff-3), and flat timing
+covers the rest (section 7.3).
 
 8.2 Typical-only macro views
 ----------------------------
@@ -489,7 +489,7 @@ estimates.
   the slices' ``in_page`` pins.
 * The slice view's arcs and minimum period where they pass the register
   files, and the register files' minimum period (+843 ps of slack,
-  signoff-2).
+  signoff-3).
 * All power and IR-drop figures of section 6.
 
 8.3 Open items
