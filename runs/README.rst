@@ -31,6 +31,7 @@ top-route-3      top rebuilt, tree at 18 ps, hold 15 ps   +64.7     0         +1
 signoff-2        whole sign-off, both levels              +66.6     0         +12.2   0         2 rules  slice PASS, top OPEN (drc, tool rows)
 rebudget-1       slice rebudgeted, both levels rebuilt    +50.2     0         +10.1   0         0        slice 4,908 um2, top 6,750 um2 cells
 signoff-3        whole sign-off, rebudgeted design        +58.4     0         +8.3    0         2 rules  slice PASS, top OPEN (drc, tool rows)
+release-1.0      release, clean clone, make signoff       +58.4     0         +8.3    0         2 rules  as signoff-3; top FAIL under --release
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -56,3 +57,5 @@ The records are:
   port reference, the slice's north strap, and both levels rebuilt.
 * ``signoff-3.rst``: the third whole sign-off, on the rebudgeted design, with
   a second draw of the top's decks and the own checks.
+* ``release-1.0.rst``: release 1.0, built from a clean clone by ``make
+  signoff`` and judged under the release bars at both levels.
