@@ -13,15 +13,18 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-The design as handed over is that of rebudget-1 and signoff-3, whose slice
-ports were rebudgeted from flat timing. Figures of signoff-3 were read from
-the build of that run, in the reports of the sign-off command, the outputs of
+The design as handed over is release 1.0, built from a clean clone at
+commit 857f47f (release-1.0). Its layouts, netlists, constraints and views
+have the same SHA-256 sums as those of signoff-3, the sign-off of the design
+whose slice ports were rebudgeted from flat timing (rebudget-1), and the
+sign-off command and the own checks gave the same figures in both runs.
+Figures of signoff-3 were read from the build of that run, in the reports of the sign-off command, the outputs of
 the project's own checks (``check-*``), the layout logs and the hand-off
 views. Figures of signoff-2 are left only in section 7.2, because they time
 the slice built on its first budgets, before the rebudget. Figures marked
 (est.) are estimates, as are all power and IR-drop figures and every slack on
-a path into or out of a register file or page SRAM (section 8.2). The design
-is not signed off (section 8.3).
+a path into or out of a register file or page SRAM (section 8.2). Release
+1.0 is not signed off (section 8.3).
 
 1 Hand-off set
 ==============
@@ -43,12 +46,16 @@ File                   Content                                                 W
 ``LEVEL_shift.sdc``    shift-mode constraints as the timer wrote them          ``flow/abstract.tcl``
 ``LEVEL_CORNER.lib``   timing view, one corner a session                       ``flow/views.tcl``
 ``LEVEL_CORNER.spef``  extracted parasitics                                    ``flow/views.tcl``
-``final.odb``          routed database of the level                            routing stage
-pin order              pins of each edge in order, from the routed DEF         ``flow/pin_order.py``
+``LEVEL.odb``          routed database of the level, as routing wrote it       routing stage
+``LEVEL_pins.txt``     pins of each edge in order, from the routed DEF         ``flow/pin_order.py``
+``constraints/``       the slice's source constraints, both budget sets        copied from the project
+``port_figures.txt``   the slice's port figures and flat slack per instance    ``flow/slice_budget.py``
 =====================  ======================================================  ======================
 
-The open tools cannot read ``final.odb``, the router's database, and take the
-routed DEF of the build instead. The slice's constraints also come in two
+The last two rows are the slice's only. The open tools cannot read
+``LEVEL.odb``, the router's database, and take the routed DEF of the build
+instead. A file of an earlier set that the MANIFEST no longer lists is
+removed when the set is gathered. The slice's constraints also come in two
 forms, the first budgets in ``constraints/rqp_slice_budget_first.sdc`` and
 the budgets generated from flat timing in ``constraints/rqp_slice_budget.sdc``,
 with a port-figure table of both and of the flat slack at each instance
@@ -57,9 +64,29 @@ with a port-figure table of both and of the flat slack at each instance
 From a clean checkout, ``make handoff`` builds both levels through routing,
 the GDS merge and the views, and then gathers the set. ``make signoff`` also
 runs the sign-off command on the slice and the top, then the project's own
-checks. It took 28 minutes for the slice and 67 for the top, whose drc ran
-for 67 minutes (signoff-3). The build needs the implementation tools listed in
-``tools/README.rst``, the flow's ASAP7 platform and the ``signoff`` command.
+checks. From a clean clone with ``make -j2`` it took 1 h 51 min, of which
+28 minutes for the slice's sign-off and 75 for the top's, almost all of it
+the top's drc (release-1.0). The build needs the implementation tools listed
+in ``tools/README.rst``, the flow's ASAP7 platform and the ``signoff``
+command.
+
+The make targets of the stages are listed below. Each stage is redone when
+the content of a committed file that it reads changes, not its date.
+
+==================================  ===========================================================
+Target                              Result
+==================================  ===========================================================
+``place``, ``route``, ``gds``       the slice placed, routed and merged to GDS
+``views-slice``                     the slice's abstract, netlist, SDCs, Liberty and SPEF
+``place-top``, ``route-top``        the top placed and routed on the slice's views
+``gds-top``, ``views-top``          the top's merged GDS and its views
+``flat-top``                        flat timing of the top with four slices, and the port figures
+``slice-budget BUDGET_SOURCE=RUN``  the slice's port budgets rewritten from the flat runs
+``handoff``                         the hand-off set and its MANIFEST
+``own-checks``                      the project's own checks
+``report-cell-kinds``               the cells that layout adds, by kind
+``bench``, ``bench-4state``         the testbench, two-state and four-state
+==================================  ===========================================================
 
 2 Placement
 ===========
@@ -122,6 +149,10 @@ Top    M2 to M7  M4 to M7  M1 and M2 rails, M5 to M7 straps in the spine, M8  M9
 The slice abstract obstructs M1 to M7 over its whole outline, and the top
 routes no signal over a slice. The top's abstract obstructs M1 to M9 over the
 die, and the chip reaches the top only at its edge pins and its M9 straps.
+The abstract writer also lists as supply pin shapes the ends of the M1 and
+M2 rails and of the M8 straps where they meet the west and east die edges
+(406, 406 and 48 slivers, 18 nm wide on M1). They are not feed points, and
+the supply is to be connected at the M9 straps only (signoff-3).
 
 3 Clocks
 ========
@@ -420,6 +451,20 @@ Hold across its pins     40.0          36.1          41.2          33.0
 Hold inside              14.4          14.4          14.4          14.4
 =======================  ============  ============  ============  ============
 
+The same slack on the sign-off command's parasitics is given below in ps,
+from ``check-flat-timing`` (release-1.0). The top's own paths read +58.2 ps
+of setup and +7.8 ps of hold there. The hand-off's ``port_figures.txt``
+holds the figures of the flow extraction above.
+
+=======================  ============  ============  ============  ============
+Paths                    ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
+=======================  ============  ============  ============  ============
+Setup across its pins    133.2         111.0         108.5         120.3
+Setup inside             24.7          24.7          24.7          24.7
+Hold across its pins     37.2          33.5          40.0          31.9
+Hold inside              13.8          13.8          13.8          13.8
+=======================  ============  ============  ============  ============
+
 ``port_figures.txt`` in the hand-off set lists the spine's figure at each
 instance beside both budgets. The rebuilt top takes up to 95.6 ps more of
 four slice outputs than their budgets, and ``in_page`` arrives up to 3.1 ps
@@ -495,9 +540,10 @@ estimates.
 8.3 Open items
 --------------
 
-The design is not signed off. In signoff-3 the slice gave SIGNOFF PASS, also
-under the release bars, and the top SIGNOFF OPEN, with 28 checks passed and
-drc open. The open items of ``signoff/pending`` are given below.
+Release 1.0 is not signed off. In release-1.0 the slice gave SIGNOFF PASS,
+also under the release bars, and the top SIGNOFF OPEN, with 29 checks passed
+and drc open, and SIGNOFF FAIL under the release bars, which allow nothing
+open. The open items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
 Item                           Figure and cause                                 Stand-in
@@ -507,12 +553,12 @@ Item                           Figure and cause                                 
                                so its size bar is looser than the plan's
 ``rqp_top:drc:rule/M4.S.2``    42 markers within the slices' register files,    ``check-nested-drc``
                                whose LEF pins the deck draws at the slice but
-                               not at the top (signoff-3)
-``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (signoff-3)            ``check-nested-drc``
+                               not at the top (release-1.0)
+``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (release-1.0)          ``check-nested-drc``
 =============================  ===============================================  ========================
 
 ``check-nested-drc`` places each marker of the two rules within a register
-file, and fails on a marker placed in the spine. In signoff-3 the deck ran on
-179 of the top's 891 windows and 36 of the slice's 128, and a second draw
-(``--seed 7``) on 179 other windows of the top showed the same two rules
-only. No tool outside the project read the hand-off views.
+file, and fails on a marker placed in the spine. In signoff-3 and
+release-1.0 the deck ran on 179 of the top's 891 windows and 36 of the
+slice's 128, and a second draw of signoff-3 (``--seed 7``) on 179 other
+windows of the top showed the same two rules only. No tool outside the project read the hand-off views.

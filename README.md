@@ -9,53 +9,70 @@ per queue. It is built in ASAP7 at 1.0 GHz as one top level, `rqp_top`, with
 four page SRAMs and four copies of one hardened slice, `rqp_slice`, that each
 own 256 of the 1,024 queues in six register files.
 
-![Routed top](runs/rebudget-1-small.png)
+![Routed top](runs/release-1.0-small.png)
 
-The routed `rqp_top` (320.22 x 268.11 um) is shown above, from run
-rebudget-1: the four slices (north R0, south MX) around the spine, whose
-page SRAMs stand upright side by side in its middle.
+The routed `rqp_top` (320.22 x 268.11 um) of release 1.0 is shown above:
+the four slices (north R0, south MX) around the spine, whose page SRAMs
+stand upright side by side in its middle.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The slice ports were rebudgeted from flat
-timing of the routed design, and both levels were rebuilt on the new
-budgets with the slice's outline and pins frozen (runs/rebudget-1.rst). In
-the third whole sign-off run (runs/signoff-3.rst) the slice gave **SIGNOFF
-PASS**, also under the release bars, and the top **SIGNOFF OPEN**: 28 checks
-passed, and drc failed on two M4 rules (2,624 markers) that the sign-off
-command itself causes. At the top it draws the LEF pins of the top's own
-black boxes but not of the register files inside the slices' layout, so the
-slices' via landings onto those macros' supply bars stand alone. The same
-shapes pass at the slice level, and a second draw of the decks showed only
-these two rules. The rows stand in `signoff/pending` with a reason that
-starts with 'tool:', and the own check `check-nested-drc` stands in: every
-marker lies within a register file. Every own check passes. Release 1.0 has
-not been made. The RTL is frozen at commit 5a2df4f, and the design review's
-findings are in `doc/design_review.rst`.
+Release 1.0 is commit 857f47f (tag `release-1.0`), built from a clean clone
+by `make signoff` and also judged under the release bars at both levels
+(runs/release-1.0.rst). It is **not signed off**. The slice gives **SIGNOFF
+PASS**, also under the release bars. The top gives **SIGNOFF OPEN**, and
+SIGNOFF FAIL under the release bars, which allow nothing open: 29 checks
+pass, and drc fails only on two M4 rules that stand in `signoff/pending`
+with a tool reason. Every own check passes. The build reproduces that of
+the third sign-off run (runs/signoff-3.rst), with the same sums
+of its layouts, netlists, constraints and views.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`); the
-figures of signoff-3 come from commit 04d5ab8. Figures on paths through the
-register files and page SRAMs rest on their typical-only views and are
+figures of release-1.0 come from commit 857f47f. Figures on paths through
+the register files and page SRAMs rest on their typical-only views and are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +24.8 ps, top +58.4 ps (sign-off) | signoff-3 |
-| Hold at FF | >= 0 | slice +13.7 ps, top +8.3 ps (sign-off); flat +7.8 ps in the top | signoff-3 |
-| One slice netlist closing flat timing in all four places | met | met at SS and FF in both modes on sign-off parasitics (own check `check-flat-timing`): setup +24.7 ps inside each slice and +108.5 ps or more across its pins, hold +13.8 ps and +31.9 ps | signoff-3 |
-| Slice port budgets rebudgeted from flat timing | met by the slice | slice meets the rebudgeted set in both modes at SS and FF (sign-off) | signoff-3 |
-| Clock skew over the registers | none set (flow bound 25 ps) | slice 20.3 ps, top 21.5 ps at SS (own check `check-clock`) | signoff-3 |
-| First write latency, no contention | <= 12 cycles | 11 (isolated packets 10) | bench, all runs |
-| Ingress rate, 64-byte packets, headroom 0 | 1000 permille | 1000 | bench, `+test=workload` |
-| Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | bench, `+test=workload` |
-| SLVT share | <= 25% of cells | 0% at both levels | own check `check-slvt` |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.46%, top 2.22%, sum 2.64% on VSS (estimates, typical-only macro views) | signoff-3 |
-| Cells per slice | 22,000 planned, 1.5 times at most | 22,404 synthesized (SKID_DEPTH 4), 27,610 routed | rebudget-1 |
-| Cells at the top | 27,500 planned, 1.5 times at most | 27,470 synthesized, 43,217 routed | rebudget-1 |
-| Die area | 12,178 um2 slice, 85,855 um2 top | 12,177 um2 and 85,854 um2 (goals met) | signoff-3 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the three survivors are not observable at the ports) | signoff-3 |
-| Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | signoff-3 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +24.8 ps, top +58.4 ps (sign-off) | release-1.0 |
+| Hold at FF | >= 0 | slice +13.7 ps, top +8.3 ps (sign-off); flat +7.8 ps in the top | release-1.0 |
+| One slice netlist closing flat timing in all four places | met | met at SS and FF in both modes on sign-off parasitics (own check `check-flat-timing`): setup +24.7 ps inside each slice and +108.5 ps or more across its pins, hold +13.8 ps and +31.9 ps | release-1.0 |
+| Slice port budgets rebudgeted from flat timing | met by the slice | slice meets the rebudgeted set in both modes at SS and FF (sign-off) | release-1.0 |
+| Clock skew over the registers | none set (flow bound 25 ps) | slice 20.3 ps, top 21.5 ps at SS (own check `check-clock`) | release-1.0 |
+| First write latency, no contention | <= 12 cycles | 11 (isolated packets 10) | release-1.0 (bench) |
+| Ingress rate, 64-byte packets, headroom 0 | 1000 permille | 1000 | release-1.0 (bench, `+test=workload`) |
+| Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | release-1.0 (bench, `+test=workload`) |
+| SLVT share | <= 25% of cells | 0% at both levels (own check `check-slvt`) | release-1.0 |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.46%, top 2.22%, sum 2.64% on VSS (estimates, typical-only macro views) | release-1.0 |
+| Cells per slice | 22,000 planned, 1.5 times at most | 22,404 synthesized (SKID_DEPTH 4), 27,610 routed | release-1.0 |
+| Cells at the top | 27,500 planned, 1.5 times at most | 27,470 synthesized, 43,217 routed | release-1.0 |
+| Die area | 12,178 um2 slice, 85,855 um2 top | 12,177 um2 and 85,854 um2 (goals met) | release-1.0 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the three survivors are not observable at the ports) | release-1.0 |
+| Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | release-1.0 |
+
+## Closed and open
+
+Closed: both levels meet timing at every corner and mode on sign-off
+parasitics, flat timing meets in all four slice places, the slice is signed
+off, and the hand-off set (`make handoff`) holds both levels' layouts,
+routed databases, views, constraints, pin order and port figures with a
+MANIFEST of sums. The integration notes are `doc/integration.rst`.
+
+Open, in `signoff/pending`:
+
+- `rqp_top:drc:rule/M4.S.2` and `rqp_top:drc:rule/M4.W.3` (tool): at the
+  top the sign-off command draws the LEF pins of the top's own black boxes
+  but not of the register files inside the slices' layout, so the slices'
+  via landings onto those macros' supply bars stand alone. The same shapes
+  pass at the slice level. The own check `check-nested-drc` stands in, and
+  places all 2,624 markers within a register file.
+- `limits-cells`: the locked cell figures are twice the first plan and are
+  read by the sign-off command as the plan, so its size bar is looser than
+  the corrected plan that `check-cells` holds.
+
+The RTL is frozen at commit 5a2df4f, and the design review's findings are
+in `doc/design_review.rst`.
 
 ## Building
 
@@ -66,37 +83,25 @@ The one test command, which CI runs through `.ci/run`, is
 It synthesizes and places the slice through the floorplan check and the
 equivalence proof of the placed netlist, runs the early sign-off on the placed
 slice and on the top's netlist, and runs the testbench, coverage and mutants
-at both levels. `make signoff` builds both levels to GDS and runs the sign-off
-command on the slice and the top, builds the hand-off set and then runs the
-own checks, outside CI (about two hours, most of it the top's drc).
-`make place`, `make route`, `make gds` and `make views-slice` build the
-slice's stages, `make place-top`, `make route-top`, `make gds-top`, `make
-flat-top` and `make views-top` the top's. `make flat-top` times the top with
-its four slices flat in both modes and writes each slice pin's figures, and
-`make slice-budget BUDGET_SOURCE=RUN` writes the slice's port budgets from
-them (`flow/slice_budget.py`, committed with the run they come from). `make
-handoff` gathers in `build/handoff` both levels' GDS, routed database, LEF,
-Liberty and SPEF by corner, netlist, SDC by mode and pin order, the slice's
-source constraints with the first and rebudgeted port budgets, and the port
-figures with the flat slack of each instance. `make report-cell-kinds` breaks
-down the cells that layout adds. `make bench` and `make bench-4state` run the testbench,
-`make own-checks` the project's own checks and `make model` the protocol
-models (outside CI; they need the Debian package rumur). A stage is redone
-when the content of a committed file that it reads changes, not its date.
+at both levels. `make signoff` builds both levels to GDS, runs the sign-off
+command on the slice and the top, builds the hand-off set and runs the own
+checks, outside CI (1 h 51 min in release-1.0, most of it the top's drc).
+The stages of each level have their own targets, listed with the hand-off
+set in `doc/integration.rst`. A stage is redone when the content of a
+committed file that it reads changes, not its date.
 
-The own checks are a four-state reset run, cell counts against the plan, the
-SLVT share, scan flushes through every chain of both levels, utilization,
-skew and insertion delay, the summed IR drop of both levels, flat timing of
-the top with all four slices, the placement of the top's drc markers and the
-pin order of both levels. Each one is seen to
-fail on a bad input in `tests/cases/` or made from the netlist at run time.
-The last one stands in for the sign-off command at the top's drc, where the
-command leaves out the LEF pins of the register files inside the slices.
+The own checks (`make own-checks`) are a four-state reset run, cell counts
+against the plan, the SLVT share, scan flushes through every chain of both
+levels, skew and insertion delay, the summed IR drop of both levels, flat
+timing of the top with all four slices, the placement of the top's drc
+markers and the pin order of both levels. Each one is seen to fail on a bad
+input in `tests/cases/` or made from the netlist at run time.
 
 The project needs the machine's EDA tools and the installed `signoff`
 command, which is the project's sign-off and is configured in `signoff/`.
 The implementation tools, their versions and which step each runs are listed
-in `tools/README.rst`.
+in `tools/README.rst`. `make model` runs the protocol models (outside CI;
+they need the Debian package rumur).
 
 ## Contents
 
