@@ -180,9 +180,9 @@ $(HANDOFF)/rqp_top/rqp_top_pins.txt: $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $
 # A file left from an earlier set would be handed over unlisted: remove it.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF) && files="$(sort $(HANDOFF_FILES:$(HANDOFF)/%=%))" && \
-	    printf '%s\n' $$files | sort > ../handoff_files.txt && \
-	    find . -type f ! -name MANIFEST -printf '%P\n' | sort | comm -23 - ../handoff_files.txt \
-	    | while read -r stale; do echo "removed, not in the set: $$stale"; rm -- "$$stale"; done && \
+	    find . -type f ! -name MANIFEST -printf '%P\n' | while read -r file; do \
+	        case " $$files " in *" $$file "*) ;; *) echo "removed, not in the set: $$file"; rm -- "$$file" ;; esac; \
+	    done && \
 	    find . -mindepth 1 -type d -empty -delete && \
 	    width=$$(printf '%s\n' file $$files | awk '{ if (length > width) width = length } END { print width }') && { \
 	    printf '%-*s %10s  %s\n' $$width file bytes sha256; \
