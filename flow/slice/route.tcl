@@ -50,12 +50,9 @@ detailed_route -output_drc $build/route_drc.rpt
 # ------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------
-set_extraction_rules_file $rules_file
-repair_routed_timing \
-    -setup_margin $setup_margin \
-    -hold_margin  $hold_margin \
-    -extract_args [list -ext_model_file $rules_file] \
-    -route_args   [list -output_drc $build/route_drc.rpt]
+# The repair is the router's own step, given by the make rules. A session
+# without it stops, so that no layout is saved unrepaired.
+source $::env(ROUTED_REPAIR_SCRIPT)
 
 # ------------------------------------------------------------------
 # Fill
