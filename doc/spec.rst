@@ -12,7 +12,7 @@ cut into power-of-two strides, and each packet claims whole strides from its
 queue's cursor. The block is built in ASAP7 at 1.0 GHz as one top level,
 ``rqp_top``, which holds the spine logic, four page SRAMs and four instances of
 one hardened placement slice, ``rqp_slice``. It has 28 SRAM macros and
-155,000 cells as routed (section 10.6).
+about 154,000 cells as routed, without taps and fill (section 10.6).
 
 Measured figures name the run record that holds them (runs/NAME.rst). Figures
 marked (est.) rest on an estimate or on the typical-only timing views of the
@@ -883,8 +883,8 @@ Size bar               1.5 times the plan        33,000 a slice and 41,250 at th
                                                  without buffers and ties, held by ``check-cells``
 Cells, slice, routed   27,610                    25,937 placed (runs/rebudget-1.rst), not held to the bar
 Cells, top, routed     43,217                    37,642 placed (runs/rebudget-1.rst), not held to the bar
-Cells, routed          153,657                   4 x 27,610 in the slices and 43,217 at the top, fill
-                                                 left out (runs/rebudget-1.rst)
+Cells, routed          153,657                   4 x 27,610 in the slices and 43,217 at the top, taps
+                                                 and fill left out (runs/rebudget-1.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
@@ -902,8 +902,9 @@ its bar is looser than the one above, and the pending list says so.
 
 Layout adds 16,034 cells to the top and 5,333 to each slice, and removes 287
 and 127, by the kinds given in runs/rebudget-1.rst (hold buffers, setup
-repeaters, port buffers, the clock tree and ties). The routed counts include
-the taps.
+repeaters, port buffers, the clock tree and ties). The routed counts leave
+out the taps (2,071 in a slice and 5,194 at the top) and the fill, so the
+routed design holds 167,135 cells with its taps.
 
 The power estimates above were the planning figures. Sign-off measures power
 on the sustained workload's activity on the routed design: 54.3 mW for the

@@ -127,7 +127,13 @@ Removed from synthesis     -287     -127
 Routed                     43,217   27,610
 =========================  =======  =========
 
-The top's 5,194 taps and the slice's 2,071 are in the routed counts.
+The routed counts leave out the top's 5,194 taps and the slice's 2,071, and
+the fill.
+
+Correction (2026-12-25): this record first said that the taps were in the
+routed counts. ``report-cell-kinds`` counts standard cells without taps, fill
+and decap, and the routed DEFs of release 1.1, which hold the same 43,217 and
+27,610 cells, list the taps besides them.
 
 The spine's figures of the rebuilt design against the committed budgets are
 in ``port_figures.txt`` of the hand-off set. Seven lie beyond them (each

@@ -43,7 +43,8 @@ The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`); the
 figures of release-1.1 come from commit 9f9d72b, and the top's are those of
 the ECO'd top. Figures on paths through the register files and page SRAMs
-rest on their typical-only views and are estimates.
+rest on their typical-only views and are estimates. Routed cell counts are
+the standard cells of the routed DEF without taps and fill.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,8 +59,9 @@ rest on their typical-only views and are estimates.
 | Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | release-1.1 (bench, `+test=workload`) |
 | SLVT share | <= 25% of cells | 0% at both levels (own check `check-slvt`) | release-1.1 |
 | Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.46%, top 2.22%, sum 2.64% on VSS (estimates, typical-only macro views) | release-1.1 |
-| Cells per slice | 22,000 planned, 1.5 times at most | 22,404 synthesized (SKID_DEPTH 4), 27,610 routed | release-1.1 |
-| Cells at the top | 27,500 planned, 1.5 times at most | 27,470 synthesized, 43,256 routed | release-1.1 |
+| Cells per slice | 22,000 planned, 1.5 times at most | 22,404 synthesized (SKID_DEPTH 4), 27,610 routed, 29,681 with its 2,071 taps | release-1.1 |
+| Cells at the top | 27,500 planned, 1.5 times at most | 27,470 synthesized, 43,256 routed, 48,450 with its 5,194 taps | release-1.1 |
+| Cells as placed, four slices and the top | about 119,000 cells and 28 SRAM macros (the specification's estimate) | 153,696 cells without taps and fill, 167,174 with the 13,478 taps; 28 macros | release-1.1 |
 | Die area | 12,178 um2 slice, 85,855 um2 top | 12,177 um2 and 85,854 um2 (goals met) | release-1.1 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the three survivors are not observable at the ports) | release-1.1 |
 | Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | release-1.1 |
