@@ -35,6 +35,7 @@ release-1.0      release, clean clone, make signoff       +58.4     0         +8
 flat-crossing-1  flat and budget checks on release-1.0    +24.7     0         +7.8    n/a       n/a      3 port buses over the rebudget
 eco-1            top ECO against the slice budgets        +58.4     0         +9.2    0         2 rules  28 cells resized, 39 added; budgets met
 release-1.1      release, clean clone, make signoff       +58.4     0         +9.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
+causes-1         added cells of release 1.1 by cause      +50.2     0         +10.1   n/a       n/a      4,683 hold buffers, 78% at input ports
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -69,3 +70,5 @@ The records are:
   before and after.
 * ``release-1.1.rst``: release 1.1, built from a clean clone by ``make
   signoff`` with the ECO, and judged under the release bars at every level.
+* ``causes-1.rst``: the release-1.1 top's hold buffers by the path they
+  serve and its repeaters by net kind, and its extraction against sign-off's.
