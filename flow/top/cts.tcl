@@ -7,6 +7,7 @@ source flow/top/settings.tcl
 read_corners slow fast
 read_db $build/placed.odb
 read_sdc $sdc_func
+source flow/top/slice_models.tcl
 source $platform/setRC.tcl
 
 # The platform's clock estimate is 51 ohm/um; the tree runs on M5 at 19.
@@ -41,6 +42,7 @@ clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_tree_skew \
+    -sink_clustering_size $clock_leaf_sinks \
     -no_inverters
 
 # The root of clk is the first cell from the pin that drives more than one
@@ -119,6 +121,7 @@ foreach corner {slow fast} {
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again once the tree exists.
 read_sdc $sdc_func
+source flow/top/slice_models.tcl
 
 estimate_parasitics -placement
 report_clock_skew
@@ -134,13 +137,15 @@ repair_design
 # Setup is repaired with scan_en held low. Sign-off holds it constant in both
 # modes, so its port paths are never timed there, and left free its 400 ps
 # budget to the far slices and the pclk flops leads the whole repair. The scan
-# inputs keep their checks with scan_en held. Hold is repaired with it free,
-# as the shift paths switch it.
+# inputs keep their checks with scan_en held.
+#
+# Hold waits for global routes. The tree's wires there move its skew by up to
+# 25 ps from this estimate, and hold repaired here as well cost 60 and 350
+# buffers more in two pairs of trial runs (top-route-4).
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold  -hold_margin  $hold_margin
 
 detailed_placement
 check_placement

@@ -9,6 +9,7 @@ foreach lib $liberty_files {
 }
 read_db $build/scan.odb
 read_sdc $sdc_func
+source flow/top/slice_models.tcl
 source $platform/setRC.tcl
 
 # The timer counts the reset pins' first synchronizer stages as unconstrained,
@@ -87,9 +88,12 @@ puts [format "column %.1f to %.1f um by %.1f to %.1f um: strips at %d%%, flanks 
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
-# The slices are timed by their own Liberty views, so the spine's paths into
-# and out of them weigh in the placement.
-global_placement -timing_driven -density $place_density
+# The slices are timed through their budget models, so the spine's paths
+# into and out of them weigh in the placement with the budgets' delays. The
+# placer's own buffers are not kept: it plans them while most cells still
+# stand in a heap, and on release 1.1 they were 13% of the cell area and most
+# of the setup repeaters. The repair below buffers the spread cells.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # The density blockages steer global placement only. Taps stand under them,
 # which legalization and its checks refuse, so they go once the cells are
@@ -170,6 +174,20 @@ dict for {clock ports} $chain_ports {
 # Every switching port gets a buffer of its own next to the pin, so no port
 # meets logic directly.
 buffer_ports
+
+# The functional inputs may change right at the mean clock arrival, and the
+# spread of the tree's derates counts in full against them, so most need 20
+# to 50 ps more for hold at FF. Their port buffers are delay cells, which
+# leaves most bits one hold buffer or none; setup repair sizes back those
+# that are late.
+set delay_master [[ord::get_db] findMaster $input_delay_cell]
+foreach port [get_ports $delayed_inputs -filter "direction == input"] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+        if {[string match {input[0-9]*} [[$iterm getInst] getName]]} {
+            [$iterm getInst] swapMaster $delay_master
+        }
+    }
+}
 
 # ------------------------------------------------------------------
 # Design and timing repair

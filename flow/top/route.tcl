@@ -8,6 +8,7 @@ read_corners slow fast
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+source flow/top/slice_models.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -30,8 +31,8 @@ global_route -verbose -congestion_report_file $build/route_congestion.rpt
 # ------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------
-# Setup is repaired with scan_en held low and hold with it free, as after the
-# clock tree.
+# Setup is repaired with scan_en held low, as after the clock tree. Hold is
+# repaired here first, with scan_en free, as the shift paths switch it.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
@@ -41,7 +42,9 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold  -hold_margin  $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}$top_hold_options
+set_dont_use $hold_cells
 
 detailed_placement
 global_route -end_incremental
@@ -64,13 +67,11 @@ detailed_route -output_drc $build/route_drc.rpt
 # ------------------------------------------------------------------
 # scan_en stays held low for setup and hold together, which this repair does
 # in one call. The scan inputs keep their hold checks with it held, so only
-# its own port paths, which sign-off never times, go unrepaired.
-set_extraction_rules_file $rules_file
-repair_routed_timing \
-    -setup_margin $setup_margin \
-    -hold_margin  $hold_margin \
-    -extract_args [list -ext_model_file $rules_file] \
-    -route_args   [list -output_drc $build/route_drc.rpt]
+# its own port paths, which sign-off never times, go unrepaired. The repair is
+# the router's own step, given by the make rules.
+unset_dont_use $hold_cells
+source $::env(ROUTED_REPAIR_SCRIPT)
+set_dont_use $hold_cells
 
 # ------------------------------------------------------------------
 # Fill

@@ -95,6 +95,10 @@ set sram_power     0.005
 # ------------------------------------------------------------------
 set place_density  0.60
 
+# Port buffers of the functional inputs, which hold at FF binds
+set delayed_inputs    {in_* desc_* hw_* cpl_*}
+set input_delay_cell  HB4xp67_ASAP7_75t_R
+
 # The strips above and below the page SRAM column carry the spine's west-east
 # wires on M2 and M4, which cell pins would take, and the column's flanks feed
 # them. Both are held to densities (in percent) under the spine's.
@@ -115,17 +119,27 @@ set clock_max_skew     25
 # routing (slow corner), with the slices' registers 13 to 14 ps late. Asked
 # for 18 ps, it left 20.4 ps, with the slices within 6 ps of the top's mean.
 set clock_tree_skew    18
+
+# Left to the room in the rows, the builder made 399 to 639 leaves of the
+# same registers in trial placements, the more the smaller. At most 32 sinks
+# a leaf gave 415 leaves of BUFx8 and BUFx12 (top-route-4).
+set clock_leaf_sinks   32
 set scan_leaf_band     10.0
 
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 set setup_margin   0
-# Flat timing now counts the ports from the top's own reference register, and
+# Flat timing counts the ports from the top's own reference register, and
 # reads hold at the descriptor inputs 3.3 ps below the top alone (11.8 against
-# 15.1 ps at FF). Sign-off's extraction read the top's hold 2.9 ps below the
-# flow's (12.2 against 15.1 ps), so 10 ps leaves about 4 ps after both.
+# 15.1 ps at FF). On the routed top of release 1.1, sign-off's parasitics read
+# hold at FF at most 4.8 ps below the flow's at the same ends (1st percentile
+# 2.5 ps), so 10 ps leaves about 2 ps after both.
 set hold_margin    10
+
+# Hold repair may use the kit's delay cells, which the platform bars
+# elsewhere. One takes the place of two or three buffers.
+set hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------
 # Routing and fill
