@@ -28,7 +28,8 @@ SIGNOFF_TOP         ?= $(SIGNOFF_OUT)/rqp_top_eco
         check-flat-timing check-clock check-clock-slice check-clock-top \
         check-bad check-bad-xprop check-bad-scan-slice check-bad-cells check-bad-slvt \
         check-bad-ir-sum check-bad-flat-timing check-bad-clock check-nested-drc check-bad-nested-drc \
-        check-bad-pin-order check-bad-flat-crossing check-port-budget check-bad-port-budget
+        check-bad-pin-order check-bad-flat-crossing check-port-budget check-bad-port-budget \
+        check-port-budget-routed
 
 # A bad input must fail its check, and with the failure it was made for.
 # Arguments: log file, text the failure prints, command.
@@ -286,6 +287,14 @@ check-port-budget: $(FLAT_OUTS)
 	python3 checks/port_budget.py --figures $(FLAT_DIR) --netlist $(SIGNOFF_SLICE)/layout/final.v \
 	    --table $(FLAT_DIR)/port_budget.txt
 
+# The routed top must meet the budgets before its timing ECO too, since its
+# own flow times the slices through the budget models.
+ROUTED_TOP_SIGNOFF := $(SIGNOFF_OUT)/rqp_top
+
+check-port-budget-routed:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-port-budget \
+	    CHECK_TOP_FLOW=$(TOP_BUILD)/flow SIGNOFF_TOP=$(ROUTED_TOP_SIGNOFF)
+
 check-bad-port-budget:
 	$(call expect_failure,$(CHECK_DIR)/port_budget_bad.log,FAIL cpl_valid at u_slice2,\
 	    python3 checks/port_budget.py --figures tests/cases/port_budget_over \
@@ -366,6 +375,7 @@ $(call reached,check-clock-top,$(CHECK_TOP_FLOW)/final.def)
 $(call reached,check-ir-sum,$(SIGNOFF_TOP)/report.json)
 $(call reached,check-nested-drc check-bad-nested-drc,$(SIGNOFF_TOP)/drc/violations.txt)
 $(call reached,check-flat-timing check-bad-flat-timing check-bad-flat-crossing check-port-budget,$(SIGNOFF_TOP)/layout/final.v)
+$(call reached,check-port-budget-routed,$(ROUTED_TOP_SIGNOFF)/layout/final.v)
 
 own-checks:
 	@for left in $(OWN_LEFT); do echo "left out: $${left%%:*}, which needs $${left#*:}"; done

@@ -16,8 +16,10 @@ SLICE_FAST_LIB ?= $(SLICE_VIEWS)/rqp_slice_fast.lib
 SLICE_GDS      ?= $(SLICE_FLOW)/final.gds
 
 # laypnr's repair buffers nets into and over the slices against crosstalk
-# unless this turns it off.
+# unless this turns it off; it also gives the hold repair's options. Its
+# repair on extracted wires stands in a hook of its own.
 TOP_REPAIR_SETTINGS := tools/hooks/top_repair.tcl
+TOP_ROUTED_REPAIR   := tools/hooks/top_routed_repair.tcl
 
 TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
                   FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) \
@@ -27,6 +29,32 @@ TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
 
 # The slice's own rules make its views.
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+# Every repair step of the top, and its timing ECO, time the slices through
+# budget timing models, one corner a session, built from the slice's
+# reference latency and output buffers. The views, flat timing and hand-off
+# take the slice's own views.
+BUDGET_BUILD  := $(TOP_BUILD)/budget
+BUDGET_MODELS := $(BUDGET_BUILD)/rqp_slice_budget_slow.lib $(BUDGET_BUILD)/rqp_slice_budget_fast.lib
+
+TOP_REPAIR_ENV := $(TOP_LAYOUT_ENV) SLICE_SLOW_LIB=$(BUDGET_BUILD)/rqp_slice_budget_slow.lib \
+                  SLICE_FAST_LIB=$(BUDGET_BUILD)/rqp_slice_budget_fast.lib \
+                  ROUTED_REPAIR_SCRIPT=$(TOP_ROUTED_REPAIR)
+TOP_REPAIR_SUMS = $(call sum,flow/top/slice_models.tcl $(TOP_REPAIR_SETTINGS))
+
+$(BUDGET_BUILD)/slice_reference_%.log: $(SLICE_FLOW)/final.odb $(SLICE_VIEWS)/rqp_slice_%.spef \
+        $(call sum,flow/slice_reference.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
+	mkdir -p $(@D)
+	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(TOP_LAYPNR) -log $@.new flow/slice_reference.tcl > /dev/null
+	mv $@.new $@
+	grep '^slice reference' $@
+
+$(BUDGET_BUILD)/rqp_slice_budget_%.lib: $(SLICE_VIEWS)/rqp_slice_%.lib $(BUDGET_BUILD)/slice_reference_%.log \
+        $(call sum,flow/slice_budget.py constraints/rqp_slice_budget.sdc signoff/rqp_slice.limits.toml)
+	$(PYTHON_EXE) flow/slice_budget.py --model $< $(BUDGET_BUILD)/slice_reference_$*.log $@
+
+# The reference logs and models are kept: they record what the layout was held to.
+.PRECIOUS: $(BUDGET_BUILD)/slice_reference_%.log $(BUDGET_BUILD)/rqp_slice_budget_%.lib
 
 .PHONY: floorplan-top place-top cts-top route-top gds-top flat-top picture-top views-top handoff slice-budget
 
@@ -56,18 +84,18 @@ $(TOP_FLOW)/scan.odb: $(TOP_FLOW)/pdn.odb $(call sum,flow/scan_swap.tcl)
 
 # Unmatched names in the constraints are warnings to the timer: stop on them.
 # The placed DEF is drawn for the picture, so it is named as a target too.
-$(TOP_FLOW)/placed.odb $(TOP_FLOW)/placed.def &: $(TOP_FLOW)/scan.odb $(call sum,flow/top/place.tcl) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
-	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
+$(TOP_FLOW)/placed.odb $(TOP_FLOW)/placed.def &: $(TOP_FLOW)/scan.odb $(BUDGET_MODELS) $(call sum,flow/top/place.tcl) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS)
+	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(call sum,flow/top/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS))
-	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(BUDGET_MODELS) $(call sum,flow/top/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS)
+	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
 
-$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v &: $(TOP_FLOW)/cts.odb $(call sum,flow/top/route.tcl) $(call sum,$(TOP_REPAIR_SETTINGS))
-	$(TOP_LAYOUT_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
+$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(TOP_FLOW)/final.spef &: $(TOP_FLOW)/cts.odb $(BUDGET_MODELS) $(call sum,flow/top/route.tcl) $(TOP_REPAIR_SUMS) $(call sum,$(TOP_ROUTED_REPAIR))
+	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
 	grep -E '^(worst slack|tns|wiring faults|Design area|scan_en free)|RSZ-0038|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
 
@@ -83,39 +111,21 @@ $(TOP_BUILD)/%/final.gds: $(TOP_BUILD)/%/final.def $(SLICE_GDS) $(call sum,flow/
 # ------------------------------------------------------------------
 # Timing ECO against the slice budgets
 # ------------------------------------------------------------------
-# The routed top above is release 1.0's and stays as its scripts make it. The
-# ECO holds it to the slice's port budgets through budget timing models of
-# the slice, one corner a session, built from the slice's reference latency
-# and output buffers.
+# The ECO repairs what the routed top above leaves against the slice's port
+# budgets, through the same budget models.
 .PHONY: eco-top gds-eco picture-eco
 
 eco-top:     $(ECO_BUILD)/final.def
 gds-eco:     $(ECO_BUILD)/final.gds
 picture-eco: $(ECO_BUILD)/final.png
 
-$(ECO_BUILD)/slice_reference_%.log: $(SLICE_FLOW)/final.odb $(SLICE_VIEWS)/rqp_slice_%.spef \
-        $(call sum,flow/slice_reference.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
-	mkdir -p $(@D)
-	$(SLICE_VIEW_ENV) VIEW_CORNER=$* $(TOP_LAYPNR) -log $@.new flow/slice_reference.tcl > /dev/null
-	mv $@.new $@
-	grep '^slice reference' $@
-
-$(ECO_BUILD)/rqp_slice_budget_%.lib: $(SLICE_VIEWS)/rqp_slice_%.lib $(ECO_BUILD)/slice_reference_%.log \
-        $(call sum,flow/slice_budget.py constraints/rqp_slice_budget.sdc signoff/rqp_slice.limits.toml)
-	$(PYTHON_EXE) flow/slice_budget.py --model $< $(ECO_BUILD)/slice_reference_$*.log $@
-
-# The reference logs and models are kept: they record what the ECO was held to.
-.PRECIOUS: $(ECO_BUILD)/slice_reference_%.log $(ECO_BUILD)/rqp_slice_budget_%.lib
-
 ECO_REPAIR_SETTINGS := tools/hooks/eco_repair.tcl
 
-ECO_ENV := $(TOP_LAYOUT_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(TOP_FLOW)/final.odb \
-           ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) \
-           SLICE_SLOW_LIB=$(ECO_BUILD)/rqp_slice_budget_slow.lib \
-           SLICE_FAST_LIB=$(ECO_BUILD)/rqp_slice_budget_fast.lib
+ECO_ENV := $(TOP_REPAIR_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(TOP_FLOW)/final.odb \
+           ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(TOP_FLOW)/final.odb \
-        $(ECO_BUILD)/rqp_slice_budget_slow.lib $(ECO_BUILD)/rqp_slice_budget_fast.lib $(call sum,eco/top_timing.tcl) \
+        $(BUDGET_MODELS) $(call sum,eco/top_timing.tcl) \
         $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS) $(ECO_REPAIR_SETTINGS))
 	$(ECO_ENV) $(TOP_LAYPNR) -log $(ECO_BUILD)/eco.log eco/top_timing.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(ECO_BUILD)/eco.log
@@ -274,3 +284,33 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(call sum,flow/top/picture.tcl)
 	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$(basename $@)_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOP_THREADS) -no_splash -exit flow/top/picture.tcl > $(@D)/picture_$(notdir $(basename $@)).log 2>&1
 	convert $(basename $@)_full.png -resize 800x $@
+
+# ------------------------------------------------------------------
+# Added cells by cause, and the extraction gap
+# ------------------------------------------------------------------
+# What each hold buffer and repeater of the routed top serves, by mode and
+# corner, and the slack of the same ends on the flow's and on sign-off's
+# parasitics. The gap needs a sign-off run of the routed top.
+.PHONY: report-cell-causes report-extraction-gap
+
+CAUSE_DIR          := $(TOP_BUILD)/causes
+CAUSE_RUNS         := func_fast func_slow shift_fast
+GAP_RUNS           := min_fast min_slow max_slow
+
+report-cell-causes:    $(CAUSE_RUNS:%=$(CAUSE_DIR)/%.txt)
+report-extraction-gap: $(GAP_RUNS:%=$(CAUSE_DIR)/gap_%.txt)
+
+$(CAUSE_DIR)/%.txt: $(TOP_FLOW)/final.odb $(TOP_FLOW)/cts.def $(BUDGET_MODELS) $(call sum,flow/cell_causes.tcl)
+	mkdir -p $(@D)
+	$(TOP_REPAIR_ENV) CAUSE_MODE=$(word 1,$(subst _, ,$*)) CAUSE_CORNER=$(word 2,$(subst _, ,$*)) \
+	    CAUSE_DB=$< CAUSE_TREE_DEF=$(TOP_FLOW)/cts.def CAUSE_OUT=$@.new \
+	    $(TOP_LAYPNR) -log $(CAUSE_DIR)/$*.log flow/cell_causes.tcl > /dev/null
+	mv $@.new $@
+
+$(CAUSE_DIR)/gap_%.txt: $(TOP_FLOW)/final.odb $(TOP_FLOW)/final.spef $(call sum,flow/extraction_gap.tcl)
+	mkdir -p $(@D)
+	$(TOP_LAYOUT_ENV) GAP_CHECK=$(word 1,$(subst _, ,$*)) GAP_CORNER=$(word 2,$(subst _, ,$*)) \
+	    GAP_DB=$< GAP_FLOW_SPEF=$(TOP_FLOW)/final.spef \
+	    GAP_SIGNOFF_SPEF=$(ROUTED_TOP_SIGNOFF)/parasitics/$(if $(findstring fast,$*),FF,SS).spef GAP_OUT=$@.new \
+	    $(TOP_LAYPNR) -log $(CAUSE_DIR)/gap_$*.log flow/extraction_gap.tcl > /dev/null
+	mv $@.new $@
