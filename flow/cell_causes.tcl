@@ -151,7 +151,6 @@ proc end_kind {term} {
     }
     if {[regexp {^(input|output)[0-9]} [$inst getName]]} {
         # Port buffers stand for their port
-        set other [expr {[string match input* [$inst getName]] ? "INPUT" : "OUTPUT"}]
         return port
     }
     return logic
