@@ -36,6 +36,7 @@ flat-crossing-1  flat and budget checks on release-1.0    +24.7     0         +7
 eco-1            top ECO against the slice budgets        +58.4     0         +9.2    0         2 rules  28 cells resized, 39 added; budgets met
 release-1.1      release, clean clone, make signoff       +58.4     0         +9.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
 causes-1         added cells of release 1.1 by cause      +50.2     0         +10.1   n/a       n/a      4,683 hold buffers, 78% at input ports
+top-route-4      top rebuilt on the budget models, ECO    +10.7     0         +10.1   0         0        38,787 cells, 2,037 hold buffers, 6,418 um2
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -72,3 +73,5 @@ The records are:
   signoff`` with the ECO, and judged under the release bars at every level.
 * ``causes-1.rst``: the release-1.1 top's hold buffers by the path they
   serve and its repeaters by net kind, and its extraction against sign-off's.
+* ``top-route-4.rst``: the top rebuilt with the slice's budget models in
+  every repair step, its trials, and its added cells by kind and cause.

@@ -19,33 +19,33 @@ rqp_top,bench_first_write_latency,11
 rqp_top,bench_ingress_permille,1000
 rqp_top,bench_ingress_permille_headroom2,511
 rqp_top,bench_ingress_permille_many_queues,986
-rqp_top,cell_area_um2,6749.64
+rqp_top,cell_area_um2,6416.94
 rqp_top,core_area_um2,35189
 rqp_top,die_area_um2,85854.2
 rqp_top,excepted_endpoints,336
 rqp_top,exceptions,8
-rqp_top,hold_slack_ns,0.008329
+rqp_top,hold_slack_ns,0.007126
 rqp_top,max_delays_ns,1
 rqp_top,period_ns,1
-rqp_top,power_mw,270.518
-rqp_top,setup_slack_ns,0.058371
+rqp_top,power_mw,269.996
+rqp_top,setup_slack_ns,0.021171
 rqp_top,synth_cells,27470
 rqp_top,timed_endpoints,49550
-rqp_top,wire_length_um,1.05113e+06
+rqp_top,wire_length_um,1.06416e+06
 rqp_top_eco,bench_first_write_latency,11
 rqp_top_eco,bench_ingress_permille,1000
 rqp_top_eco,bench_ingress_permille_headroom2,511
 rqp_top_eco,bench_ingress_permille_many_queues,986
-rqp_top_eco,cell_area_um2,6752.68
+rqp_top_eco,cell_area_um2,6417.5
 rqp_top_eco,core_area_um2,35189
 rqp_top_eco,die_area_um2,85854.2
 rqp_top_eco,excepted_endpoints,336
 rqp_top_eco,exceptions,8
-rqp_top_eco,hold_slack_ns,0.009222
+rqp_top_eco,hold_slack_ns,0.006231
 rqp_top_eco,max_delays_ns,1
 rqp_top_eco,period_ns,1
-rqp_top_eco,power_mw,270.518
-rqp_top_eco,setup_slack_ns,0.058352
+rqp_top_eco,power_mw,269.996
+rqp_top_eco,setup_slack_ns,0.023566
 rqp_top_eco,synth_cells,27470
 rqp_top_eco,timed_endpoints,49550
-rqp_top_eco,wire_length_um,1.05104e+06
+rqp_top_eco,wire_length_um,1.06396e+06
