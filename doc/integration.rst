@@ -523,56 +523,50 @@ The functional SDC of the hand-off set leaves ``scan_en`` free, as the flow
 reads it. Sign-off sets ``scan_enable``, which holds it at 0, and functional
 timing outside test must do the same.
 
-7.5 Timing ECO against the slice budgets
-----------------------------------------
+7.5 Slice budgets in the top's flow
+-----------------------------------
 
-The top handed over is the routed top of release 1.0 after one timing ECO
-(``eco/top_timing.tcl``, ``make eco-top``). The ECO starts from that routed
-database as make rebuilds it from the unchanged scripts, and times the slice
-pins through budget timing models of the slice in place of its timing view,
-one corner a session (Block Specification, section 10.4).
-``flow/slice_reference.tcl`` gives the slice's mean register clock arrival
-without the driving cell, 191.00 ps at SS and 112.47 ps at FF, and the delay
-of each output buffer with no load outside. ``flow/slice_budget.py --model``
-then writes the models from the slice's views and the budget table. The
-derates stay off the models' arcs, since the budgets are exact figures.
+The top's flow times the slice pins through budget timing models of the
+slice in place of its timing view, one corner a session, in every step that
+repairs timing: placement, the tree step, global routes and extracted wires
+(Block Specification, section 10.4). ``flow/slice_reference.tcl`` gives the
+slice's mean register clock arrival without the driving cell, 191.00 ps at
+SS and 112.47 ps at FF, and the delay of each output buffer with no load
+outside. ``flow/slice_budget.py --model`` then writes the models
+(``build/rqp_top/budget/rqp_slice_budget_CORNER.lib``) from the slice's
+views and the budget table. The derates stay off the models' arcs
+(``flow/top/slice_models.tcl``), since the budgets are exact figures. The
+top's views, flat timing and sign-off take the slice's own views.
 
-On release 1.0 the models read ``cpl_data`` at ``u_slice2`` 97.6 ps over its
-budget and ``cfg_rdata`` at ``u_slice3`` 45.8 ps over, against 95.6 and
-40.4 ps in the flat runs (eco-1). Both buses leave the slice's north edge
-and cross the spine to the merge registers at its far side through repeaters
-of the smallest drive (BUFx2 and INVx2, 150 to 220 ps of slew at 55 um
-spacing). The ECO repairs setup with a margin of 10 ps and hold with the
-flow's 10 ps by sizing and buffering. Every cell that keeps its master is
-locked while the new and resized cells are legalised, and the changed nets
-are then routed again, fill is placed and a new GDS is written. It resized
-28 cells, 20 of them repeaters and one a capture register, and added 39 hold buffers, and moved
-no cell that kept its master.
-
-``signoff/rqp_top_eco.toml`` signs the result off with the top's limits and a
-``[frozen]`` table that keeps the logic, pins and outline of release 1.0's
-routed top. Flat timing of the ECO'd top on sign-off parasitics is given
-below in ps (eco-1, ``check-flat-timing``). The top's own paths read
-+58.2 ps of setup and +8.3 ps of hold.
+A timing ECO (``eco/top_timing.tcl``, ``make eco-top``) is the top's last
+scripted stage. It starts from the routed database, times the slices through
+the same models, repairs setup with a margin of 10 ps and hold with the
+flow's 10 ps by sizing and buffering, locks every cell that keeps its master
+while the new and resized cells are legalised, routes the changed nets
+again, places fill and writes a new GDS. On the top of release 1.1, which
+was routed against the slice's view, it resized 28 cells and added 39 hold
+buffers (eco-1). On the rebuilt top it resized 74 cells and added 8
+repeaters, all for the 10 ps setup margin, and moved no cell
+(top-route-4). ``signoff/rqp_top_eco.toml`` signs the result off with the
+top's limits and a ``[frozen]`` table that keeps the logic, pins and outline
+of the routed top. Flat timing of the rebuilt ECO'd top on sign-off
+parasitics is given below in ps (top-route-4, ``check-flat-timing``). The
+top's own paths read +23.4 ps of setup and +7.1 ps of hold.
 
 =======================  ============  ============  ============  ============
 Paths                    ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =======================  ============  ============  ============  ============
-Setup across its pins    133.2         111.0         125.2         126.6
+Setup across its pins    100.5         124.9         164.9         142.4
 Setup inside             24.7          24.7          24.7          24.7
-Hold across its pins     37.2          33.5          40.0          31.9
+Hold across its pins     36.1          38.2          32.3          39.0
 Hold inside              13.8          13.8          13.8          13.8
 =======================  ============  ============  ============  ============
 
-A top that is rebuilt must carry the budgets into its own flow. The top's
-scripts read the slice's Liberty through ``SLICE_SLOW_LIB`` and
-``SLICE_FAST_LIB``, and a derivative gives them the budget models
-(``build/rqp_top/eco/rqp_slice_budget_CORNER.lib``) in every step that
-repairs timing, with the models' derates set to 1.0 as in the ECO. Its views
-and sign-off still take the slice's own views. It then passes
-``check-port-budget`` with ``SIGNOFF_TOP`` naming its sign-off folder. A top
-timed against the slice's view alone meets flat timing only with this
-slice.
+A derivative top keeps both: its flow reads the budget models through
+``SLICE_SLOW_LIB`` and ``SLICE_FAST_LIB`` as the make rules give them, and it
+passes ``check-port-budget`` on sign-off parasitics before its ECO
+(``check-port-budget-routed``) and after it. A top timed against the slice's
+view alone meets flat timing only with this slice.
 
 7.6 Port reference
 ------------------
@@ -587,7 +581,9 @@ delays count from that register's clock arrival, late for the maximum and
 early for the minimum delays. Sign-off loads one corner a session, so the
 register can differ by corner. The registers of ``clk`` and their arrivals
 are given below in ps, read from the sign-off timing reports of the slice
-(release-1.0) and of the ECO'd top (eco-1), in the functional mode.
+(release-1.0) and of the ECO'd top of release 1.1 (eco-1), in the
+functional mode. They were not read again on the rebuilt top of
+top-route-4.
 
 ===========  ======  ======================================================  ======  ======
 Level        Corner  Reference register                                      Late    Early

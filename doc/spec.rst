@@ -828,22 +828,22 @@ The spine takes far less of ``hw_ready`` than the first 600 ps, because the
 grant is registered near the slice pins, and more than 600 ps of the page
 row, the lane data and ``hw_valid``, which cross the spine.
 
-The top's own flow times the slice pins through the slice's timing view, so
-it uses whatever time this slice leaves. The routed top of release 1.0 took
-81.5 ps more of ``cpl_data`` than its budget (runs/eco-1.rst), which a slice
-rebuilt to its constraints would have missed. The top is therefore held to
-the budgets by a timing ECO that times the slice pins through budget timing
-models of the slice in place of its view. A model keeps the view's pins,
+A top timed through the slice's own view uses whatever time this slice
+leaves. The routed top of release 1.0 took 81.5 ps more of ``cpl_data``
+than its budget (runs/eco-1.rst), which a slice rebuilt to its constraints
+would have missed. Every repair step of the top's flow, and the timing ECO
+after it, therefore times the slice pins through budget timing models of
+the slice in place of its view (runs/top-route-4.rst). A model keeps the view's pins,
 loads and output transitions and sets every port arc to the budget. An
 input gets setup and hold checks at the latest and earliest arrival that its
 budget allows. An output launches at the latest and earliest time that its
 budget leaves the slice, and then passes the slice's output buffer, whose
 delay the spine's share includes. Every arc counts from the slice's mean
 register clock arrival, and the top's uncertainty is taken off the checks
-because the top's own check adds it again. A top that is rebuilt, as a
-derivative may be, must be timed against such models, or against the budgets
-in another form, in every step that repairs timing, and must pass
-``check-port-budget`` on sign-off parasitics.
+because the top's own check adds it again. A derivative top must likewise be
+timed against such models, or against the budgets in another form, in every
+step that repairs timing, and must pass ``check-port-budget`` on sign-off
+parasitics before and after any ECO.
 
 The page path sets the top's share at the slice input. The macro's 218 ps
 read becomes 240 ps with the derate, and 30 ps goes to uncertainty, which

@@ -39,6 +39,29 @@ ECO'd top, and the specification and integration notes say how a rebuilt
 top must carry the budgets into its own flow. The slice and the RTL are
 those of release 1.0.
 
+## After release 1.1: the top rebuilt on the slice budgets
+
+The top's own flow now times the slice pins through the slice's budget
+timing models in every repair step, and its added cells were cut at their
+causes (runs/causes-1.rst, runs/top-route-4.rst). Most hold buffers of
+release 1.1 served the functional inputs, which may change at the mean clock
+arrival. Their port buffers are now delay cells, hold is repaired from
+global routes on with the kit's delay cells and only at ends that miss, and
+the placer keeps none of its own buffers. The rebuilt top has 38,787 routed
+cells against 43,256 and 2,037 hold buffers against 4,722. It met every
+slice port budget before its timing ECO, which then sized 74 cells and
+added 8 for the setup margin alone.
+
+The sign-off command's runs on the build of commit c6d1491 read setup
++23.6 ps and hold +6.2 ps on the ECO'd top, and spine power of 52.8 mW
+against 53.3 mW. Their drc stays open on the same two tool rows, and their
+verdict and the levels check's run order are in runs/top-route-4.rst. Every
+own check passes on this build. The design as placed holds 149,227 cells
+without taps and fill. Two kinds of added cell rise by name (`cells-kinds`
+in `signoff/pending`). This top is not released yet. Release 1.2 is to be
+built from one commit by `make signoff` in a clean clone, and until then the
+tables below are release 1.1's.
+
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`); the
 figures of release-1.1 come from commit 9f9d72b, and the top's are those of
@@ -84,6 +107,9 @@ Open, in `signoff/pending`:
   supply bars stand alone. The same shapes pass at the slice level. The own
   check `check-nested-drc` stands in, and places all 2,624 markers within a
   register file.
+- `cells-kinds`: the rebuilt top (not yet released) keeps every kind of
+  added cell at or under release 1.1's count but the design repair buffers
+  and the input port buffers, which rise by cells that changed their name.
 - `limits-cells`: the locked cell figures are twice the first plan and are
   read by the sign-off command as the plan, so its size bar is looser than
   the corrected plan that `check-cells` holds.
