@@ -221,6 +221,11 @@ Check                           Result
 ==============================  ==========================================
 
 
+``make handoff`` on this build gathers the rebuilt top. The slice's 18 other
+files of the set have the SHA-256 sums of release 1.1's MANIFEST, and only
+``rqp_slice/port_figures.txt`` differs, since it holds the rebuilt spine's
+figures against both budget sets.
+
 5. Not checked
 ==============
 
