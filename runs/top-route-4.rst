@@ -13,8 +13,8 @@ that every repair step of its own flow times the slice pins through the
 budget models, and takes up the causes that causes-1 found. The RTL, the
 slice and its hand-off files, the constraints and every margin are
 unchanged. Trials ran from the scan database of the top (``scan.odb``,
-unchanged) with the scripts copied and edited in a scratch folder, six
-threads a run. The chosen flow was then committed (61797d2, c6d1491) and
+unchanged) with the scripts copied and edited in a scratch folder, four to
+eight threads a run. The chosen flow was then committed (61797d2, c6d1491) and
 built by ``make eco-top gds-eco`` in the project's build folder.
 
 1. Changes to the flow
@@ -32,7 +32,8 @@ built by ``make eco-top gds-eco`` in the project's build folder.
   most input bits, the largest class of causes-1, need one hold cell or none.
 * Hold from global routes on. The tree step repairs setup only. On global
   routes the tree's wires move its skew by up to 25 ps from the placement
-  estimate (CTS-0912), and padding made at the tree was redone there.
+  estimate (CTS-0912), and with the tree step's padding the routed tops of
+  B and A held 58 and 349 hold cells more than C and D.
 * Placement keeps none of the placer's own buffers
   (``-keep_resize_below_overflow 0``). The timing-driven placer buffers and
   sizes twice while most cells still stand in a heap, and kept 13% more cell
@@ -49,8 +50,8 @@ built by ``make eco-top gds-eco`` in the project's build folder.
 =========
 
 Each trial is the flow's own figure after routing (setup at SS, hold at FF,
-ps), with the added cells by kind from ``checks/cell_kinds.tcl``. A, B and
-the chosen flow differ from the previous line as the first column says.
+ps), with the added cells by kind from ``checks/cell_kinds.tcl``, before any
+ECO. The first column names the trial that each one builds on.
 
 ================================  =====  =====  =====  ======  ======  =====  =====  ======
 Trial                             Setup  Hold   Hold   Setup   Design  Port   Clock  Routed
@@ -64,14 +65,15 @@ C: B, hold from global routes on  +8.5   +10.0  2,392  4,222   3,091   1,507  49
 D: A, hold from global routes on  +20.4  +10.1  2,038  7,531   725     1,493  700    39,840
 E: C, hold aimed 3 ps past        +1.2   +10.1  1,724  4,222   3,091   1,507  494    38,588
 F: C, input port delay cells      +4.5   +10.3  961    4,126   3,186   1,507  782    38,116
+Committed: F, 32 sinks a leaf     +4.2   +10.1  2,037  4,154   3,040   1,507  502    38,779
 ================================  =====  =====  =====  ======  ======  =====  =====  ======
 
 A trial that kept the placer's buffers below an overflow of 0.2 placed with
 -68 ps of setup and 38,633 cells and was not routed. A placement of A without
 register spreading came out the same as A.
 
-In C the repair on extracted wires padded 485 ends that had met the margin on
-global routes by under 10 ps, 428 cells. E aimed those ends 3 ps past the
+In C, 485 ends that met the margin on global routes fell under it on
+extracted wires, by up to 9.2 ps, and took 428 cells. E aimed those ends 3 ps past the
 margin and lost setup for it. F gives most input bits their delay in the
 port buffer, and the hold cells fell to 961. Its placement led the tree
 builder to 639 small leaves (782 clock buffers); with 32 sinks a leaf the
@@ -84,18 +86,22 @@ The committed flow, built by make (commit c6d1491), placed as trial F and
 then built the tree with 32 sinks a leaf. Its tree needed more hold cells
 on global routes than F's (1,609 against 954), so it ends with 2,037 hold
 buffers, within the half of release 1.1's (2,361). The flow's figures are
-below (setup at SS, hold at FF, ps), beside release 1.1's.
+below (setup at SS, hold at FF, ps, the slices through the budget models as
+the ECO reads them), beside release 1.1's (eco-1).
 
 ==================================  ===========  ===========
 Figure                              Release 1.1  top-route-4
 ==================================  ===========  ===========
-Setup after routing, flow           +50.2        +4.2
-Hold after routing, flow            +10.1        +10.1
-Setup after the ECO, flow           +58.4        +10.7
-Hold after the ECO, flow            +10.1        +10.1
+Setup, routed top                   -97.6        +4.2
+Hold, routed top                    -2.4         +10.1
+Setup after the ECO                 +8.1         +10.7
+Hold after the ECO                  +10.1        +10.1
 Cells changed by the ECO            28 resized,  74 resized,
                                     39 added     8 added
 ==================================  ===========  ===========
+
+Release 1.1's flow read +50.2 and +10.1 ps on its routed top through the
+slice's own view.
 
 On the flow's extraction the routed top met every slice port's budget
 before the ECO, through the budget models: setup by 4.2 ps at the worst bus
