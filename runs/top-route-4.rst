@@ -232,6 +232,17 @@ files of the set have the SHA-256 sums of release 1.1's MANIFEST, and only
 ``rqp_slice/port_figures.txt`` differs, since it holds the rebuilt spine's
 figures against both budget sets.
 
+A clean clone of f4f0617 with an empty build folder and an empty HOME ran
+``make -j2 signoff`` from 07:18:51 UTC. It routed the top with the same
+SHA-256 sum as this build (dd948b99...) and gave SIGNOFF PASS on the slice,
+also under ``--release`` beside it. make then stopped at the ECO: its rule
+had left making the ECO's folder to the budget models' rules, which now
+write elsewhere (``cannot open file build/rqp_top/eco/eco.log``). The rule
+makes its folder since ed88079. With the clone moved on to ed88079 and make
+started again, the ECO wrote the same database as this build (25fd265b...).
+That run is a check of the build, not release 1.2, which must come from one
+commit.
+
 5. Not checked
 ==============
 
@@ -239,3 +250,5 @@ figures against both budget sets.
   off.
 * The power of the trials was not estimated; the chosen flow's comes from
   its sign-off run.
+* Release 1.2 was not built: no clean clone has run ``make signoff`` from
+  one commit to its end with this flow.
