@@ -127,9 +127,10 @@ SIGNOFF_RECORD ?=
 signoff: signoff-slice signoff-top signoff-top-eco handoff
 	$(MAKE) own-checks
 
-# Writes runs/signoff.csv anew, to be committed after a change that moves it
+# Writes runs/signoff.csv anew, to be committed after a change that moves it.
+# Each run rewrites the file, so these runs go one at a time.
 signoff-record:
-	$(MAKE) signoff SIGNOFF_RECORD=--record
+	$(MAKE) -j1 signoff SIGNOFF_RECORD=--record
 
 signoff-slice: views-slice gds final picture
 	signoff run signoff/rqp_slice.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/rqp_slice
@@ -137,8 +138,10 @@ signoff-slice: views-slice gds final picture
 signoff-top: signoff-slice gds-top picture-top
 	signoff run signoff/rqp_top.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/rqp_top
 
-# The top after its timing ECO, which the hand-off carries
-signoff-top-eco: signoff-top gds-eco flat-top picture-eco
+# The top after its timing ECO, which the hand-off carries. Both tops need
+# only the slice's run (the levels check reads it), so under -j they run side
+# by side.
+signoff-top-eco: signoff-slice gds-eco flat-top picture-eco
 	signoff run signoff/rqp_top_eco.toml -j 6 $(SIGNOFF_RECORD) --out build/signoff/rqp_top_eco
 
 clean-flow:
