@@ -129,7 +129,8 @@ slice and on the top's netlist, and runs the testbench, coverage and mutants
 at both levels. `make signoff` builds both levels to GDS, applies the top's
 timing ECO, runs the sign-off command on the slice, the top and the ECO'd
 top, builds the hand-off set and runs the own checks, outside CI (3 h 0 min in
-release-1.1, most of it the two tops' drc).
+release-1.1, most of it the two tops' drc). Under `make -j2` the two tops'
+sign-offs now run side by side once the slice's has passed.
 The stages of each level have their own targets, listed with the hand-off
 set in `doc/integration.rst`. A stage is redone when the content of a
 committed file that it reads changes, not its date.
