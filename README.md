@@ -140,7 +140,7 @@ against the plan, the SLVT share, scan flushes through every chain of both
 levels, skew and insertion delay, the summed IR drop of both levels, flat
 timing of the top with all four slices with both levels' wiring on every
 net across a slice pin, the spine's figures at the slice pins against the
-slice's port budgets, the placement of the top's drc
+slice's port budgets before and after the top's ECO, the placement of the top's drc
 markers and the pin order of both levels. Each one is seen to fail on a bad
 input in `tests/cases/` or made from the netlist at run time.
 
