@@ -14,12 +14,9 @@ read_corners slow fast
 read_db $start
 set ::clock_tree_built 1
 read_sdc $sdc_func
+source flow/top/slice_models.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-
-# The budgets are exact figures, so the derates stay off the models' arcs.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */rqp_slice]
-set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */rqp_slice]
 
 if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} {
     source $::env(FLOW_REPAIR_SETTINGS)

@@ -156,24 +156,6 @@ proc end_kind {term} {
     return logic
 }
 
-# Unit of a register or gate, from the flattened hierarchy name
-proc unit_of {term} {
-    if {$term eq "NULL" || [string match *dbBTerm* $term]} {
-        return ""
-    }
-    set name [[$term getInst] getName]
-    if {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
-        if {$unit eq "u_merge" && [regexp {gen_lane|u_address} $name]} {
-            return u_merge.lane
-        }
-        if {$unit eq "u_merge" && [regexp {gen_hold} $name]} {
-            return u_merge.hold
-        }
-        return $unit
-    }
-    return ""
-}
-
 # ------------------------------------------------------------------
 # Setup repeaters and design repair buffers by net kind
 # ------------------------------------------------------------------
@@ -220,9 +202,7 @@ set net_rows [dict create]
 dict for {key insts} $trees {
     lassign $key kind source_name
     set source $tree_source($source_name)
-    set root [term_inst $source]
-    set sinks {}
-    set start_net [expr {[string match *dbBTerm* $source] ? [$source getNet] : [$source getNet]}]
+    set start_net [$source getNet]
     set net_sinks {}
     foreach iterm [$start_net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
