@@ -126,7 +126,7 @@ ECO_ENV := $(TOP_REPAIR_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(TOP_FLOW)/final
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(TOP_FLOW)/final.odb \
         $(BUDGET_MODELS) $(call sum,eco/top_timing.tcl) \
-        $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(call sum,$(TOP_REPAIR_SETTINGS) $(ECO_REPAIR_SETTINGS))
+        $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS) $(call sum,$(ECO_REPAIR_SETTINGS))
 	mkdir -p $(ECO_BUILD)
 	$(ECO_ENV) $(TOP_LAYPNR) -log $(ECO_BUILD)/eco.log eco/top_timing.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(ECO_BUILD)/eco.log
