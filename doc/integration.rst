@@ -13,24 +13,23 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-The design as handed over is release 1.1, built from a clean clone at
-commit 9f9d72b (release-1.1). Its slice and the routed top of release 1.0
-that it starts from have the same SHA-256 sums as those of release 1.0 and
-signoff-3, the sign-off of the design whose slice ports were rebudgeted
-from flat timing (rebudget-1). The top handed over is that top after a
-timing ECO that holds it to the slice's port budgets (section 7.5, eco-1).
-Sections 2 to 6 give the figures of release 1.0's top. On the ECO'd top
-the sign-off command and the own checks read them within 0.1 ps (clock skew
-21.4 ps at SS, the latest ``scan_en`` arrival in ``u_slice0`` 451.8 ps),
-and section 7.5 gives the figures that the ECO moved. Figures of
-signoff-3 were read from the build of that run, in the reports of the
-sign-off command, the outputs of the project's own checks (``check-*``),
-the layout logs and the hand-off views. Figures of signoff-2 are left only
-in section 7.2, because they time the slice built on its first budgets,
-before the rebudget. Figures marked (est.) are estimates, as are all power
-and IR-drop figures and every slack on a path into or out of a register
-file or page SRAM (section 8.2). Release 1.1 is not signed off (section
-8.3).
+The design as handed over is release 1.2, built from one commit (aa45c03) in
+a clean clone (release-1.2). Its slice is that of release 1.1 and 1.0, with
+the same SHA-256 sums, the design whose slice ports were rebudgeted from
+flat timing (rebudget-1). Its top was rebuilt with the slice's budget timing
+models in every repair step of its own flow and then passed a timing ECO
+(section 7.5, top-route-4). Sections 3, 5.2, 6.2, 6.3 and 7.5 to 7.6 give
+the rebuilt top's figures (release-1.2). Sections 1, 2, 4, 5.1 and 6.1 hold
+figures that did not change with the rebuild, from the runs that they name:
+the floorplan, pins, straps and feed points are those of signoff-3, and the
+clock-tree path of the top's own timing view (section 3) was not read again.
+Figures were read from the build of the run named, in the reports of the
+sign-off command, the outputs of the project's own checks (``check-*``), the
+layout logs and the hand-off views. Figures of signoff-2 are left only in
+section 7.2, because they time the slice built on its first budgets, before
+the rebudget. Figures marked (est.) are estimates, as are all power and
+IR-drop figures and every slack on a path into or out of a register file or
+page SRAM (section 8.2). Release 1.2 is not signed off (section 8.3).
 
 1 Hand-off set
 ==============
@@ -72,11 +71,11 @@ The top's files are those of the top after its timing ECO (section 7.5).
 From a clean checkout, ``make handoff`` builds both levels through routing,
 the ECO, the GDS merge and the views, and then gathers the set.
 ``make signoff`` also runs the sign-off command on the slice, the routed top
-of release 1.0 and the ECO'd top, then the project's own checks on the slice
-and the ECO'd top. From a clean clone with ``make -j2`` it took 3 h 0 min,
-of which about 32 minutes for the slice's sign-off and 60 to 70 for each
-top's, almost all of it their drc, beside the release runs of all three
-(release-1.1). The build needs the implementation tools listed
+and the ECO'd top, then the project's own checks on the slice and the ECO'd
+top. From a clean clone with ``make -j2`` it took 1 h 45 min, of which about
+30 minutes for the slice's sign-off and 70 for the two tops' side by side,
+almost all of it their drc, beside the release runs of all three
+(release-1.2). The build needs the implementation tools listed
 in ``tools/README.rst``, the flow's ASAP7 platform and the ``signoff``
 command.
 
@@ -178,7 +177,8 @@ the APB slave and the APB half of the bridge, through a tree of 6 buffers over
 8 ps of hold uncertainty.
 
 The arrival of ``clk`` at the registers of each level, from that level's
-clock pin, is given below in ps (signoff-3). ``check-clock`` counts the
+clock pin, is given below in ps (slice: signoff-3; top: the rebuilt ECO'd
+top of release-1.2, whose own timing view was not read again). ``check-clock`` counts the
 ``clk`` pins of all registers and macros of the level. The sign-off mean is
 that over the port registers, to which the port delays are referred. The view
 figure is the clock-tree-path arc of the hand-off Liberty view at 20 ps of
@@ -189,12 +189,16 @@ skew (signoff-3).
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice SS     Slice FF     Top SS       Top FF
 =====================================  ===========  ===========  ===========  ===========
-Mean, ``check-clock``                  230.2        130.5        413.5        247.6
-Earliest to latest, ``check-clock``    221.9-242.2  123.4-142.5  405.3-426.7  239.9-259.3
-Skew (limit 25)                        20.3         19.1         21.5         19.4
-Mean at the port registers, sign-off   210.0        119.9        387.6        232.5
-Clock-tree path of the timing view     180.3-214.3  107.6-131.3  357.1-407.0  215.1-247.9
+Mean, ``check-clock``                  230.2        130.5        441.7        263.7
+Earliest to latest, ``check-clock``    221.9-242.2  123.4-142.5  431.6-456.1  255.2-273.6
+Skew (flow bound 25)                   20.3         19.1         24.5         18.4
+Mean at the port registers, sign-off   210.0        119.9        413.7        247.4
+Clock-tree path of the timing view     180.3-214.3  107.6-131.3  not read     not read
 =====================================  ===========  ===========  ===========  ===========
+
+Release 1.1's top read a mean of 413.5 and 247.6 ps and a skew of 21.5
+and 19.4 ps; the rebuilt top's tree is about 26 ps longer at SS, and its
+skew at SS lies 0.5 ps inside the flow's bound.
 
 The worst clock slew at a register pin is 31.5 ps in the slice and 35.4 ps
 at the top, at TT against a limit of 60 ps (signoff-3).
@@ -203,16 +207,18 @@ The top's tree takes each slice clock pin as a sink whose insertion delay is
 the clock-tree path of the slice's slow and fast views. Before routing it
 places the pins 208.1 to 214.7 ps ahead of the top's mean register arrival at
 SS and 118.8 to 126.9 ps ahead at FF (clock tree stage, signoff-3). The routed
-result is given below in ps (signoff-3, ``check-clock``), with the pin
-arrival derived as the slice's register arrival less its mean above.
+result of the rebuilt top is given below in ps (release-1.2,
+``check-clock``), with the pin arrival derived as the slice's register
+arrival less its mean above. On release 1.1's top the slices' registers lay
++6.8 to +11.6 ps from the top's mean at SS.
 
 ============  =======  =======  =========================  =========================
 Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
 ============  =======  =======  =========================  =========================
-``u_slice0``  190.2    115.0    +6.8                       -2.0
-``u_slice1``  194.3    122.6    +11.0                      +5.6
-``u_slice2``  190.5    116.1    +7.1                       -1.0
-``u_slice3``  194.9    122.3    +11.6                      +5.3
+``u_slice0``  214.3    132.5    +2.8                       -0.7
+``u_slice1``  213.8    132.8    +2.3                       -0.5
+``u_slice2``  212.1    132.1    +0.6                       -1.1
+``u_slice3``  212.9    132.4    +1.4                       -0.8
 ============  =======  =======  =========================  =========================
 
 4 Resets
@@ -290,7 +296,9 @@ shift cycles, 42.6 us at the 10 ns shift clock. In shift mode ``scan_en`` is
 period outside the top. The flush of signoff-3 drove ``clk`` and ``pclk``
 from one tester clock at 10 ns, with both resets low. It shifted 8,582 cycles
 through all twelve chains and found no wrong or unknown bit
-(``check-scan-top``), as did the slice's flush (``check-scan-slice``).
+(``check-scan-top``), as did the slice's flush (``check-scan-slice``). The
+flush of release-1.2 on the rebuilt top found the same twelve chains and no
+wrong or unknown bit.
 
 5.2 Scan-enable arrival
 -----------------------
@@ -307,17 +315,21 @@ The arrival at each scan-enable pin was measured in flat timing of the
 routed design at SS with ``scan_en`` free (the ``enable`` run of ``make
 flat-top``), as the delay after the ``scan_en`` port. Shift mode leaves
 5,970 ps for it, the 10 ns period less the top's 4 ns scan port budget and
-the 30 ps setup uncertainty. The figures are given below (rebudget-1).
+the 30 ps setup uncertainty. The figures of the rebuilt ECO'd top are given
+below (release-1.2, ``flat_enable_slow.log``); release 1.1's top read at
+most 520.1 ps (rebudget-1).
 
 =================  =================  ======================  ==============
 Part               Scan-enable pins   Latest after the port   Margin
 =================  =================  ======================  ==============
-Top                10,275             520.1 ps                5,450 ps
-``u_slice0``       8,540              451.7 ps                5,518 ps
-``u_slice1``       8,540              426.0 ps                5,544 ps
-``u_slice2``       8,540              470.3 ps                5,500 ps
-``u_slice3``       8,540              421.9 ps                5,548 ps
+Top                10,275             870.0 ps                5,100 ps
+``u_slice0``       8,540              375.2 ps                5,595 ps
+``u_slice1``       8,540              502.6 ps                5,467 ps
+``u_slice2``       8,540              375.2 ps                5,595 ps
+``u_slice3``       8,540              505.5 ps                5,464 ps
 =================  =================  ======================  ==============
+
+The top's latest pin is ``u_page_table.entry_row[2][55]``'s SE pin.
 
 The pins are the SE pins of every scan flop and clock gate. The hold side of
 ``scan_en`` was not measured, since a tester holds it for many shift cycles
@@ -355,13 +367,14 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (signoff-3, est.). The sum is that of
+the workload's activity are given below (slice: signoff-3; top: the ECO'd
+top of release-1.2; est.). The sum is that of
 ``check-ir-sum``, which adds the worst drop of each level wherever it lies.
 
 =====  ======  ======  =====  ==============================================
 Rail   Slice   Top     Sum    Worst place, slice and top (um)
 =====  ======  ======  =====  ==============================================
-VDD    0.46%   1.96%   2.41%  (47.8, 75.3), ``u_page1`` at (146.8, 134.0)
+VDD    0.46%   1.97%   2.43%  (47.8, 75.3), ``u_page1`` at (146.8, 134.0)
 VSS    0.42%   2.22%   2.64%  (47.8, 75.6), ``u_slice3`` at (241.8, 39.0)
 Limit  0.5%    2.5%    3%
 =====  ======  ======  =====  ==============================================
@@ -386,7 +399,9 @@ Macro                   Count        Specification  Liberty, workload  Sign-off 
 ======================  ===========  =============  =================  ==============
 
 The slice draws 54.3 mW at TT, 51.1 mW of it in its register files, and the
-top 270.5 mW with its four slices counted at 54.3 mW each (signoff-3, est.).
+top 270.0 mW with its four slices counted at 54.3 mW each (release-1.2,
+est.; 270.5 mW in release 1.1). The spine's own share, the top's figure
+less its four slices, is 52.8 mW, 5.31 mW of it in its clock tree.
 A register file is counted at about 8.5 mW where the specification takes
 3 mW, so the IR figures of section 6.2 are conservative.
 
@@ -580,10 +595,12 @@ loaded (the largest gap over the corners decides, ties by name). The
 delays count from that register's clock arrival, late for the maximum and
 early for the minimum delays. Sign-off loads one corner a session, so the
 register can differ by corner. The registers of ``clk`` and their arrivals
-are given below in ps, read from the sign-off timing reports of the slice
-(release-1.0) and of the ECO'd top of release 1.1 (eco-1), in the
-functional mode. They were not read again on the rebuilt top of
-top-route-4.
+are given below in ps, in the functional mode. The slice's were read from
+its sign-off timing reports (release-1.0). The top's registers were read
+from the constraints as applied in the sign-off command's timing runs of
+the ECO'd top of release 1.2, and their arrivals in a separate timing
+session of each corner on that run's layout, parasitics and constraints
+(release-1.2).
 
 ===========  ======  ======================================================  ======  ======
 Level        Corner  Reference register                                      Late    Early
@@ -591,17 +608,22 @@ Level        Corner  Reference register                                      Lat
 rqp_slice    SS      ``u_skid.g_entry[2].line[49]``                          227.4   192.6
 rqp_slice    TT      ``u_skid.g_entry[0].line[346]``                         164.3   139.7
 rqp_slice    FF      ``u_skid.g_entry[0].line[243]``                         129.5   110.4
-rqp_top      SS      ``u_merge.gen_lane[59].u_lane.west_head[4]``            413.7   361.6
-rqp_top      TT      ``u_merge.gen_lane[3].u_lane.merge[1]``                 307.3   270.5
-rqp_top      FF      ``u_ingress.open_length[10]``                           246.5   218.4
+rqp_top      SS      ``u_dispatch.spine_data[508]``                          441.1   386.3
+rqp_top      TT      ``u_merge.gen_lane[5].u_lane.west_skid[5]``             328.0   287.7
+rqp_top      FF      ``u_merge.gen_lane[49].u_lane.out_skid[2]``             264.6   230.2
 ===========  ======  ======================================================  ======  ======
 
-The routed top of release 1.0 took other registers, whose arrivals lie
-within 1.2 ps of these (``u_desc.entry_address[2][13]`` at SS, 413.1 and
-362.2 ps). The slice's figures count the constraints' driving cell on
-``clk``. The
-hand-off SDCs were written in a session with the slow corner alone, on the
-flow's extraction, and name the register that it found
+The ECO'd top of release 1.1 (eco-1) took
+``u_merge.gen_lane[59].u_lane.west_head[4]`` at SS (413.7 and 361.6 ps),
+``u_merge.gen_lane[3].u_lane.merge[1]`` at TT (307.3 and 270.5) and
+``u_ingress.open_length[10]`` at FF (246.5 and 218.4). The rebuilt top's
+tree is about 26 ps longer at SS, and the port delays of the top count from
+these later arrivals. The routed top of release 1.0 took other registers,
+whose arrivals lie within 1.2 ps of release 1.1's
+(``u_desc.entry_address[2][13]`` at SS, 413.1 and 362.2 ps). The slice's
+figures count the constraints' driving cell on ``clk``. The hand-off SDCs
+were written in a session with the slow corner alone, on the flow's
+extraction, and name the register that it found
 (``u_skid.g_entry[2].line[100]`` in the slice's), with no call of the
 helper. The slice's source constraints source the helper by its absolute
 path on the build machine, so the table above stands in for it where the
@@ -652,11 +674,11 @@ estimates.
 8.3 Open items
 --------------
 
-Release 1.1 is not signed off. In release-1.1 the slice gave SIGNOFF PASS,
-also under the release bars. The routed top of release 1.0 gave SIGNOFF
-OPEN, with 29 checks passed and drc open, and the ECO'd top SIGNOFF OPEN
-with 30, and both gave SIGNOFF FAIL under the release bars, which allow
-nothing open. The open items of ``signoff/pending`` are given below.
+Release 1.2 is not signed off. In release-1.2 the slice gave SIGNOFF PASS,
+also under the release bars. The routed top gave SIGNOFF OPEN, with 29
+checks passed and drc open, and the ECO'd top SIGNOFF OPEN with 30, and
+both gave SIGNOFF FAIL under the release bars, which allow nothing open.
+The open items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
 Item                           Figure and cause                                 Stand-in
@@ -670,11 +692,15 @@ Item                           Figure and cause                                 
 ``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (release-1.0)          ``check-nested-drc``
 ``rqp_top_eco:drc:rule/...``   the same two rules with the same 42 and 2,582    ``check-nested-drc``
                                markers in the ECO'd top, which holds the same
-                               slice layout (eco-1)
+                               slice layout (eco-1, release-1.2)
+``cells-kinds``                3,040 design repair buffers (945 in release      ``make
+                               1.1) and 682 input port buffers (656): they      report-cell-kinds``
+                               rise by cells that changed name, not count
+                               (top-route-4)
 =============================  ===============================================  ========================
 
 ``check-nested-drc`` places each marker of the two rules within a register
 file, and fails on a marker placed in the spine, and passed on the ECO'd top of
-release-1.1. In signoff-3 and release-1.0 the deck ran on 179 of the top's 891 windows and 36 of the
+release-1.2. In signoff-3 and release-1.0 the deck ran on 179 of the top's 891 windows and 36 of the
 slice's 128, and a second draw of signoff-3 (``--seed 7``) on 179 other
 windows of the top showed the same two rules only. No tool outside the project read the hand-off views.

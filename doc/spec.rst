@@ -882,9 +882,10 @@ Cells, top             27,500 synthesized        27,470 with 10,247 registers (r
 Size bar               1.5 times the plan        33,000 a slice and 41,250 at the top, synthesized cells
                                                  without buffers and ties, held by ``check-cells``
 Cells, slice, routed   27,610                    25,937 placed (runs/rebudget-1.rst), not held to the bar
-Cells, top, routed     43,217                    37,642 placed (runs/rebudget-1.rst), not held to the bar
-Cells, routed          153,657                   4 x 27,610 in the slices and 43,217 at the top, taps
-                                                 and fill left out (runs/rebudget-1.rst)
+Cells, top, routed     38,787                    after the timing ECO; 35,643 placed
+                                                 (runs/release-1.2.rst), not held to the bar
+Cells, routed          149,227                   4 x 27,610 in the slices and 38,787 at the top, taps
+                                                 and fill left out (runs/release-1.2.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
@@ -900,15 +901,17 @@ padded or cut for size. The sign-off's own size check reads the locked
 ``cells`` figures (52,000 and 30,000, twice the first plan) as the plan, so
 its bar is looser than the one above, and the pending list says so.
 
-Layout adds 16,034 cells to the top and 5,333 to each slice, and removes 287
-and 127, by the kinds given in runs/rebudget-1.rst (hold buffers, setup
-repeaters, port buffers, the clock tree and ties). The routed counts leave
-out the taps (2,071 in a slice and 5,194 at the top) and the fill, so the
-routed design holds 167,135 cells with its taps.
+Layout adds 11,384 cells to the top and 5,333 to each slice, and removes 67
+and 127, by the kinds given in runs/release-1.2.rst (hold buffers, setup
+repeaters, design repair and port buffers, the clock tree and ties); the
+top of release 1.1 added 16,073 and removed 287. The routed counts leave out
+the taps (2,071 in a slice and 5,194 at the top) and the fill, so the routed
+design holds 162,705 cells with its taps.
 
 The power estimates above were the planning figures. Sign-off measures power
 on the sustained workload's activity on the routed design: 54.3 mW for the
-slice and 270.5 mW for the top (runs/signoff-3.rst), of which the slice's
+slice and 270.0 mW for the top (runs/release-1.2.rst; 270.5 mW in release
+1.1), of which the slice's
 register files take about 51 mW,
 because the sign-off adds the specification's 3 mW for each register file to
 its own Liberty power (about 5.5 mW), so about 8.5 mW each. The IR figures

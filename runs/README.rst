@@ -37,6 +37,7 @@ eco-1            top ECO against the slice budgets        +58.4     0         +9
 release-1.1      release, clean clone, make signoff       +58.4     0         +9.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
 causes-1         added cells of release 1.1 by cause      +50.2     0         +10.1   n/a       n/a      4,683 hold buffers, 78% at input ports
 top-route-4      top rebuilt on the budget models, ECO    +10.7     0         +10.1   0         0        38,787 cells, 2,037 hold buffers, 6,418 um2
+release-1.2      release, one commit, make signoff        +23.6     0         +6.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -75,3 +76,7 @@ The records are:
   serve and its repeaters by net kind, and its extraction against sign-off's.
 * ``top-route-4.rst``: the top rebuilt with the slice's budget models in
   every repair step, its trials, and its added cells by kind and cause.
+* ``release-1.2.rst``: release 1.2, built from one commit in a clean clone
+  by ``make signoff`` with the rebuilt top, and judged under the release
+  bars at every level; its sign-off lines, own check results, cell kinds,
+  port figures and MANIFEST are in ``release-1.2/``.

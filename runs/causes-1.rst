@@ -2,9 +2,9 @@
 .. causes-1.rst : what the top's added cells serve, release 1.1
 .. -----------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 causes-1: what the added cells of the release-1.1 top serve
-==========================================================
+===========================================================
 
 The routed top of release 1.1 before its ECO holds 43,217 cells without taps
 and fill against 27,470 from synthesis, among them 4,683 hold buffers, 8,189

@@ -94,9 +94,9 @@ Top hold buffers                         4,421                 4,683
 The flat slack of each instance is given below in ps (func mode; shift mode
 reads the same hold and over 5.5 ns of setup).
 
-=======================  ========  ========  ========  ========
-Paths                    u_slice0  u_slice1  u_slice2  u_slice3
-=======================  ========  ========  ========  ========
+========================  ========  ========  ========  ========
+Paths                     u_slice0  u_slice1  u_slice2  u_slice3
+========================  ========  ========  ========  ========
 Run 2, setup across pins  86.3      83.4      114.5     82.7
 Run 2, setup inside       46.1      46.1      46.1      46.1
 Run 2, hold across pins   40.4      36.7      32.7      37.7
@@ -105,7 +105,7 @@ Rebudgeted, setup across  117.7     114.7     97.1      115.7
 Rebudgeted, setup inside  18.0      18.0      18.0      18.0
 Rebudgeted, hold across   40.0      36.1      41.2      33.0
 Rebudgeted, hold inside   14.4      14.4      14.4      14.4
-=======================  ========  ========  ========  ========
+========================  ========  ========  ========  ========
 
 The hold repair moved out of the slice: the input budgets now give the spine's
 earliest arrival (25 to 80 ps) in place of 0, and the slice's hold buffers fell

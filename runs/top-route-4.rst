@@ -2,9 +2,9 @@
 .. top-route-4.rst : top rebuilt on the budget models, added cells cut
 .. -----------------------------------------------------------------------------
 
-======================================================================
+=========================================================================
 top-route-4: the top rebuilt on the slice budgets, with fewer added cells
-======================================================================
+=========================================================================
 
 The top of release 1.1 was routed against the slice's own timing view and
 held to the slice's port budgets only by a timing ECO, and it added 15,747
@@ -53,20 +53,19 @@ Each trial is the flow's own figure after routing (setup at SS, hold at FF,
 ps), with the added cells by kind from ``checks/cell_kinds.tcl``, before any
 ECO. The first column names the trial that each one builds on.
 
-================================  =====  =====  =====  ======  ======  =====  =====  ======
-Trial                             Setup  Hold   Hold   Setup   Design  Port   Clock  Routed
-                                                cells  repeat. repair                cells
-================================  =====  =====  =====  ======  ======  =====  =====  ======
-Release 1.1 (slice's view)        +50.2  +10.1  4,683  8,189   945     1,481  563    43,217
-A: budget models, hold cells,     +33.4  +10.1  2,387  7,531   740     1,493  700    40,204
-missed ends only
-B: A, placer keeps no buffers     +32.8  +10.3  2,450  3,584   3,329   1,507  494    38,926
-C: B, hold from global routes on  +8.5   +10.0  2,392  4,222   3,091   1,507  494    39,256
-D: A, hold from global routes on  +20.4  +10.1  2,038  7,531   725     1,493  700    39,840
-E: C, hold aimed 3 ps past        +1.2   +10.1  1,724  4,222   3,091   1,507  494    38,588
-F: C, input port delay cells      +4.5   +10.3  961    4,126   3,186   1,507  782    38,116
-Committed: F, 32 sinks a leaf     +4.2   +10.1  2,037  4,154   3,040   1,507  502    38,779
-================================  =====  =====  =====  ======  ======  =====  =====  ======
+================================================  =====  =====  =====  ======  ======  =====  =====  ======
+Trial                                             Setup  Hold   Hold   Setup   Design  Port   Clock  Routed
+                                                                cells  rep.    repair                cells
+================================================  =====  =====  =====  ======  ======  =====  =====  ======
+Release 1.1 (slice's view)                        +50.2  +10.1  4,683  8,189   945     1,481  563    43,217
+A: budget models, hold cells, missed ends only    +33.4  +10.1  2,387  7,531   740     1,493  700    40,204
+B: A, placer keeps no buffers                     +32.8  +10.3  2,450  3,584   3,329   1,507  494    38,926
+C: B, hold from global routes on                  +8.5   +10.0  2,392  4,222   3,091   1,507  494    39,256
+D: A, hold from global routes on                  +20.4  +10.1  2,038  7,531   725     1,493  700    39,840
+E: C, hold aimed 3 ps past                        +1.2   +10.1  1,724  4,222   3,091   1,507  494    38,588
+F: C, input port delay cells                      +4.5   +10.3  961    4,126   3,186   1,507  782    38,116
+Committed: F, 32 sinks a leaf                     +4.2   +10.1  2,037  4,154   3,040   1,507  502    38,779
+================================================  =====  =====  =====  ======  ======  =====  =====  ======
 
 A trial that kept the placer's buffers below an overflow of 0.2 placed with
 -68 ps of setup and 38,633 cells and was not routed. A placement of A without
@@ -189,11 +188,15 @@ Hold, FF, routed top          +8.33 ps         +7.13 ps
 Hold, FF, ECO'd top           +9.22 ps         +6.23 ps
 Spine power at the workload   53.3 mW          52.8 mW
 Its clock tree's share        5.38 mW          5.31 mW
-Static drop, worst rail       2.22%            1.93%
+Static drop, worst rail (1)   2.22%            1.93%
 Clock latency, SS             388 ps           414 ps
 Cell area, ECO'd top          6,752.7 um2      6,417.5 um2
 Wire length, ECO'd top        1.051 m          1.064 m
 ============================  ===============  ===============
+
+(1) Read in the full runs, whose slices' power was missing (see above),
+so the drop left the slices' current out. The release-1.2 run of the same
+top, with the slices' power, reads 2.22% (runs/release-1.2.rst).
 
 The spine's power is the top's figure less its four slices at their own
 figure (54.3 mW each). Setup and hold are lower than release 1.1's but met
@@ -221,11 +224,13 @@ Check                           Result
                                 >= +100.5 / +32.3 ps, top +23.4 / +7.1 ps
 ``check-clock-top``             skew 24.5 ps (SS) and 18.4 ps (FF) of the
                                 25 ps bound, slices +0.6 to +2.8 ps
-``check-ir-sum``                VDD 2.384%, VSS 2.009% over both levels
+``check-ir-sum``                VDD 2.384%, VSS 2.009% over both levels (2)
 ``check-scan-top``              every chain flushes
 ``check-nested-drc``            every drc marker within a register file
 ==============================  ==========================================
 
+(2) From the top's run without the slices' power, as note (1) says;
+release-1.2 reads 2.429% and 2.642%.
 
 ``make handoff`` on this build gathers the rebuilt top. The slice's 18 other
 files of the set have the SHA-256 sums of release 1.1's MANIFEST, and only
