@@ -41,10 +41,13 @@ $(TOP_BUILD)/synth/synth.v: $(call sum,$(TOP_RTL)) $(call sum,$(TOP_SDC)) $(call
 # ------------------------------------------------------------------
 # laypnr's own repair on extracted wires, which a route script sources
 ROUTED_REPAIR_SCRIPT := tools/hooks/routed_repair.tcl
+# laypnr's own check of the routed wiring, which route scripts and the ECO source
+WIRING_CHECK_SCRIPT := tools/hooks/wiring_check.tcl
 
 SLICE_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(SLICE_FLOW) \
                     FLOW_NETLIST=$(SLICE_BUILD)/synth/synth.v \
-                    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT)
+                    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) \
+                    WIRING_CHECK_SCRIPT=$(WIRING_CHECK_SCRIPT)
 
 $(SLICE_FLOW)/floorplan.odb: $(SLICE_BUILD)/synth/synth.v $(call sum,flow/slice/floorplan.tcl) $(call sum,$(SLICE_SETTINGS))
 	mkdir -p $(@D)
@@ -73,7 +76,7 @@ $(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $
 # The global route stops on overflow by itself; edges over the held-back
 # share of a layer are only told (GRT-9010).
 $(SLICE_FLOW)/final.odb $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v &: $(SLICE_FLOW)/cts.odb $(call sum,flow/slice/route.tcl) \
-        $(call sum,$(ROUTED_REPAIR_SCRIPT))
+        $(call sum,$(ROUTED_REPAIR_SCRIPT) $(WIRING_CHECK_SCRIPT))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/route.log flow/slice/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
 	grep -E 'GRT-9010|GRT-9011|RCX-091[01]|DPL-0001|DRT-9903|DRT-9905' $(@D)/route.log

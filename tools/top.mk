@@ -25,7 +25,8 @@ TOP_LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(TOP_FLOW) \
                   FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_FUNC_SDC) \
                   SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) \
                   SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
-                  FLOW_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS)
+                  FLOW_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS) \
+                  WIRING_CHECK_SCRIPT=$(WIRING_CHECK_SCRIPT)
 
 # The slice's own rules make its views.
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
@@ -94,7 +95,7 @@ $(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(BUDGET_MODELS) $(call sum,flow/top
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
 	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
 
-$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(TOP_FLOW)/final.spef &: $(TOP_FLOW)/cts.odb $(BUDGET_MODELS) $(call sum,flow/top/route.tcl) $(TOP_REPAIR_SUMS) $(call sum,$(TOP_ROUTED_REPAIR))
+$(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(TOP_FLOW)/final.spef &: $(TOP_FLOW)/cts.odb $(BUDGET_MODELS) $(call sum,flow/top/route.tcl) $(TOP_REPAIR_SUMS) $(call sum,$(TOP_ROUTED_REPAIR) $(WIRING_CHECK_SCRIPT))
 	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
 	grep -E '^(worst slack|tns|wiring faults|Design area|scan_en free)|RSZ-0038|GRT-9010|GRT-9011|DRT-9903|DRT-9905' $(@D)/route.log
@@ -126,7 +127,7 @@ ECO_ENV := $(TOP_REPAIR_ENV) FLOW_BUILD=$(ECO_BUILD) ECO_START=$(TOP_FLOW)/final
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(TOP_FLOW)/final.odb \
         $(BUDGET_MODELS) $(call sum,eco/top_timing.tcl) \
-        $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS) $(call sum,$(ECO_REPAIR_SETTINGS))
+        $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS) $(call sum,$(ECO_REPAIR_SETTINGS) $(WIRING_CHECK_SCRIPT))
 	mkdir -p $(ECO_BUILD)
 	$(ECO_ENV) $(TOP_LAYPNR) -log $(ECO_BUILD)/eco.log eco/top_timing.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(ECO_BUILD)/eco.log
