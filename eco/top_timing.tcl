@@ -140,7 +140,7 @@ filler_placement $filler_cells
 global_connect
 
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
+source $::env(WIRING_CHECK_SCRIPT)
 drt::check_drc -output_file $build/final_drc.rpt
 
 # ------------------------------------------------------------------

@@ -64,7 +64,7 @@ global_connect
 # Checks
 # ------------------------------------------------------------------
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
+source $::env(WIRING_CHECK_SCRIPT)
 drt::check_drc -output_file $build/final_drc.rpt
 
 # ------------------------------------------------------------------
