@@ -231,3 +231,18 @@ The integration notes give them beside release 1.1's.
 * The spine power's subtraction takes the slice's own sign-off figure for
   each instance; the four instances' own activity at the top was not read
   apart.
+
+7. After the build
+==================
+
+After the release build, the router's own check of the routed wiring moved
+from ``flow/slice/route.tcl``, ``flow/top/route.tcl`` and
+``eco/top_timing.tcl`` into a hook under ``tools/hooks/`` (6b98c07,
+33999e5), so that those scripts keep to OpenROAD's commands. The main build
+was then remade from the slice's route on (``make gds-eco gds views-slice``,
+10:50 to 11:09 UTC, beside the release runs). It wrote the same slice,
+routed top and ECO'd top (``final.odb``, DEF, netlist and GDS) and the same
+slice views as this build, by SHA-256, and each log read 0 wiring faults.
+``.ci/run`` passed on a clean clone of aa45c03 with this change applied.
+Release 1.2's commit holds the earlier form of the three scripts.
+

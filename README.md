@@ -46,12 +46,13 @@ tree 5.31 mW against 5.38). Setup and hold at the top are lower than in
 release 1.1 (+23.6 and +6.2 ps against +58.4 and +9.2) and met in both
 modes at every corner. The router's own repair on extracted wires now
 stands in a hook under `tools/`, and the README and records give the routed
-counts with and without taps.
+counts with and without taps. After the release build its wiring check
+moved into a hook too, and a rebuild wrote the same databases
+(runs/release-1.2.rst, section 7).
 
 Release 1.1 (commit 9f9d72b, tag `release-1.1`, runs/release-1.1.rst) is
-rebuilt from its own commit: clone the repository, `git checkout
-release-1.1`, and run `make -j2 signoff` in the clone with an empty build
-folder. Its hand-off databases have the SHA-256 sums that its record lists
+rebuilt from its own commit: clone the repository, `git checkout 9f9d72b`,
+and run `make -j2 signoff` in the clone with an empty build folder. Its hand-off databases have the SHA-256 sums that its record lists
 (top `6a01d548...`, slice `5716e158...`). The slice of release 1.2 is that
 same database.
 
