@@ -52,9 +52,10 @@ moved into a hook too, and a rebuild wrote the same databases
 
 Release 1.1 (commit 9f9d72b, tag `release-1.1`, runs/release-1.1.rst) is
 rebuilt from its own commit: clone the repository, `git checkout 9f9d72b`,
-and run `make -j2 signoff` in the clone with an empty build folder. Its hand-off databases have the SHA-256 sums that its record lists
-(top `6a01d548...`, slice `5716e158...`). The slice of release 1.2 is that
-same database.
+and run `make -j2 signoff` in the clone with an empty build folder. Its
+record lists the SHA-256 sums of its hand-off databases (top
+`6a01d548...`, slice `5716e158...`); that rebuild was not run again for
+release 1.2. The slice of release 1.2 has the same sum as release 1.1's.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`); the
