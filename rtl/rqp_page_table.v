@@ -4,6 +4,7 @@
 module rqp_page_table (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
 
     input  wire         lookup_valid,
     input  wire [9:0]   lookup_queue,
@@ -257,6 +258,7 @@ module rqp_page_table (
     // Page banks
     rqp_ram_sp u_page0 (
         .clk        (clk),
+        .test_enable (scan_en),
         .enable     (bank_enable[0]),
         .write      (bank_write[0]),
         .address    (bank_address[0]),
@@ -266,6 +268,7 @@ module rqp_page_table (
 
     rqp_ram_sp u_page1 (
         .clk        (clk),
+        .test_enable (scan_en),
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_address[1]),
@@ -275,6 +278,7 @@ module rqp_page_table (
 
     rqp_ram_sp u_page2 (
         .clk        (clk),
+        .test_enable (scan_en),
         .enable     (bank_enable[2]),
         .write      (bank_write[2]),
         .address    (bank_address[2]),
@@ -284,6 +288,7 @@ module rqp_page_table (
 
     rqp_ram_sp u_page3 (
         .clk        (clk),
+        .test_enable (scan_en),
         .enable     (bank_enable[3]),
         .write      (bank_write[3]),
         .address    (bank_address[3]),

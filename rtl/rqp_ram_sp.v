@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module rqp_ram_sp (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         enable,
     input  wire         write,
     input  wire [7:0]   address,
@@ -10,8 +11,19 @@ module rqp_ram_sp (
     output wire [127:0] read_data
 );
 
+    wire macro_clk;
+
+    // The clock runs only in a cycle that reads or writes, since the macro
+    // draws its clock pin's energy on every edge, enabled or not.
+    rqp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

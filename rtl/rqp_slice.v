@@ -403,6 +403,7 @@ module rqp_slice #(
     // Queue-state tables, one per queue[7]
     rqp_ram_1r1w u_state0 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (state_read_enable[0]),
         .read_address  (state_read_address),
         .read_data     (state_read_data0),
@@ -414,6 +415,7 @@ module rqp_slice #(
 
     rqp_ram_1r1w u_state1 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (state_read_enable[1]),
         .read_address  (state_read_address),
         .read_data     (state_read_data1),
@@ -426,6 +428,7 @@ module rqp_slice #(
     // Completion record tables, by queue[7] and record pair
     rqp_ram_1r1w u_record0 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (record_read_enable[0]),
         .read_address  (record_read_address),
         .read_data     (record_read_data0),
@@ -437,6 +440,7 @@ module rqp_slice #(
 
     rqp_ram_1r1w u_record1 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (record_read_enable[0]),
         .read_address  (record_read_address),
         .read_data     (record_read_data1),
@@ -448,6 +452,7 @@ module rqp_slice #(
 
     rqp_ram_1r1w u_record2 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (record_read_enable[1]),
         .read_address  (record_read_address),
         .read_data     (record_read_data2),
@@ -459,6 +464,7 @@ module rqp_slice #(
 
     rqp_ram_1r1w u_record3 (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (record_read_enable[1]),
         .read_address  (record_read_address),
         .read_data     (record_read_data3),

@@ -189,6 +189,7 @@ module rqp_top (
     rqp_page_table u_page_table (
         .clk            (clk),
         .reset_n        (top_reset_n),
+        .scan_en        (scan_en),
         .lookup_valid   (lookup_valid),
         .lookup_queue   (lookup_queue),
         .page_row       (page_row),
