@@ -79,7 +79,7 @@ $(SLICE_FLOW)/final.odb $(SLICE_FLOW)/final.def $(SLICE_FLOW)/final.v &: $(SLICE
         $(call sum,$(ROUTED_REPAIR_SCRIPT) $(WIRING_CHECK_SCRIPT))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/route.log flow/slice/route.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/route.log
-	grep -E 'GRT-9010|GRT-9011|RCX-091[01]|DPL-0001|DRT-9903|DRT-9905' $(@D)/route.log
+	grep -E '^wiring faults|GRT-9010|GRT-9011|RCX-091[01]|DPL-0001|DRT-9903|DRT-9905' $(@D)/route.log
 
 $(SLICE_FLOW)/final_setup_slow.rpt: $(SLICE_FLOW)/final.odb $(call sum,flow/slice/final.tcl) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/final.log flow/slice/final.tcl > /dev/null
