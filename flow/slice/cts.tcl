@@ -63,6 +63,14 @@ report_clock_skew
 report_clock_skew -hold
 
 # ------------------------------------------------------------------
+# Register file clock gates
+# ------------------------------------------------------------------
+source flow/macro_gates.tcl
+foreach line [balance_macro_gates [macro_gates $macro_master] $macro_gate_window] {
+    puts $line
+}
+
+# ------------------------------------------------------------------
 # Register file clocks
 # ------------------------------------------------------------------
 # The register files must be clocked with the flops, not on an early tree of

@@ -90,6 +90,10 @@ set clock_wire_layer   M5
 set clock_max_skew     25
 set scan_leaf_band     10.0
 
+# A macro's clock gate adds its own delay after a leaf of the tree. A gate
+# that lands later than this window is moved nearer the root.
+set macro_gate_window  {-15 5}
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------

@@ -98,6 +98,11 @@ proc rise_arrival {pin corner} {
 }
 
 set ::clock_tree_built 1
+source flow/macro_gates.tcl
+foreach line [balance_macro_gates [macro_gates $sram_master] $macro_gate_window] {
+    puts $line
+}
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
     set mean [mean_clock_arrival clk $corner]

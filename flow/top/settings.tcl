@@ -114,6 +114,10 @@ set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_max_skew     25
 
+# A macro's clock gate adds its own delay after a leaf of the tree. A gate
+# that lands later than this window is moved nearer the root.
+set macro_gate_window  {-15 5}
+
 # The tree builder is given less than the routed tree may have. Asked for
 # 25 ps, it left 26.7 ps over the registers and SRAM clock pins after
 # routing (slow corner), with the slices' registers 13 to 14 ps late. Asked
