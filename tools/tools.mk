@@ -68,10 +68,23 @@ $(SLICE_FLOW)/placed.odb: $(SLICE_FLOW)/scan.odb $(call sum,flow/slice/place.tcl
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|scan chain|port buffers)|GRT-9038|GRT-9011' $(@D)/place.log
 
-$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
+$(SLICE_FLOW)/cts.odb: $(SLICE_FLOW)/placed.odb $(call sum,flow/slice/cts.tcl) $(call sum,flow/scan_chains.tcl flow/macro_gates.tcl) $(call sum,$(SLICE_SETTINGS)) $(call sum,$(SLICE_SDC))
 	$(SLICE_LAYOUT_ENV) $(LAYPNR) -log $(@D)/cts.log flow/slice/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
-	grep -E '^(worst slack|tns|Design area)|CTS-0901|RSZ-0032' $(@D)/cts.log
+	grep -E '^(worst slack|tns|Design area|macro gate)|CTS-0901|RSZ-0032' $(@D)/cts.log
+
+# The register files' clock gates: enable setup and macro hold at placement,
+# and the macro clocks' arrival once the tree is built
+GATE_PATH_LOGS := $(SLICE_FLOW)/gate_paths_placed.log $(SLICE_FLOW)/gate_paths_cts.log
+
+.PHONY: gate-paths-slice
+gate-paths-slice: $(GATE_PATH_LOGS)
+
+$(SLICE_FLOW)/gate_paths_%.log: $(SLICE_FLOW)/%.odb $(call sum,flow/gate_paths.tcl flow/macro_gates.tcl)
+	$(SLICE_LAYOUT_ENV) FLOW_LEVEL=slice GATE_DATABASE=$< GATE_TREE=$(if $(filter cts,$*),1,0) \
+	    $(LAYPNR) -log $@.new flow/gate_paths.tcl > /dev/null
+	mv $@.new $@
+	grep -E '^(macro clock gates|func|shift)' $@
 
 # The global route stops on overflow by itself; edges over the held-back
 # share of a layer are only told (GRT-9010).

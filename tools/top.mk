@@ -90,10 +90,20 @@ $(TOP_FLOW)/placed.odb $(TOP_FLOW)/placed.def &: $(TOP_FLOW)/scan.odb $(BUDGET_M
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area|placed:|column|scan chain|slice chain|scan_en tree|Percentage drop)|GRT-9011' $(@D)/place.log
 
-$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(BUDGET_MODELS) $(call sum,flow/top/cts.tcl) $(call sum,flow/scan_chains.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS)
+$(TOP_FLOW)/cts.odb: $(TOP_FLOW)/placed.odb $(BUDGET_MODELS) $(call sum,flow/top/cts.tcl) $(call sum,flow/scan_chains.tcl flow/macro_gates.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC)) $(TOP_REPAIR_SUMS)
 	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(@D)/cts.log
-	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean)|RSZ-0032' $(@D)/cts.log
+	grep -E '^(worst slack|tns|Design area|clock pin|scan chain|buffers left|scan_en free|mean|macro gate)|RSZ-0032' $(@D)/cts.log
+
+# The page SRAMs' clock gates, as for the slice's register files
+.PHONY: gate-paths-top
+gate-paths-top: $(TOP_FLOW)/gate_paths_placed.log $(TOP_FLOW)/gate_paths_cts.log
+
+$(TOP_FLOW)/gate_paths_%.log: $(TOP_FLOW)/%.odb $(BUDGET_MODELS) $(call sum,flow/gate_paths.tcl flow/macro_gates.tcl)
+	$(TOP_REPAIR_ENV) FLOW_LEVEL=top GATE_DATABASE=$< GATE_TREE=$(if $(filter cts,$*),1,0) \
+	    $(TOP_LAYPNR) -log $@.new flow/gate_paths.tcl > /dev/null
+	mv $@.new $@
+	grep -E '^(macro clock gates|func|shift)' $@
 
 $(TOP_FLOW)/final.odb $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(TOP_FLOW)/final.spef &: $(TOP_FLOW)/cts.odb $(BUDGET_MODELS) $(call sum,flow/top/route.tcl) $(TOP_REPAIR_SUMS) $(call sum,$(TOP_ROUTED_REPAIR) $(WIRING_CHECK_SCRIPT))
 	$(TOP_REPAIR_ENV) $(TOP_LAYPNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
