@@ -35,8 +35,30 @@ proc tree_parent {net} {
     return ""
 }
 
+# A gate moved up lands early by about a buffer's delay less its own. Its
+# size then sets how much of that it takes back: each trim cell is tried and
+# the one nearest the mean kept.
+proc trim_macro_gate {gate mean offset trims} {
+    set inst [[ord::get_db_block] findInst [lindex $gate 0]]
+    set kept [[$inst getMaster] getName]
+    set best_cell $kept
+    set best $offset
+    foreach cell $trims {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set trimmed [gate_offset $gate slow $mean]
+        if {abs($trimmed) < abs($best)} {
+            set best $trimmed
+            set best_cell $cell
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
+    return [list $best $best_cell]
+}
+
 # Each gate is {instance macro_clock_pin}; returns one line a gate
-proc balance_macro_gates {gates window} {
+proc balance_macro_gates {gates window trims} {
     lassign $window earliest latest
     set block [ord::get_db_block]
     set lines {}
@@ -67,8 +89,12 @@ proc balance_macro_gates {gates window} {
             set offset $moved
             incr moves
         }
-        lappend lines [format "macro gate %-32s %+6.1f ps -> %+6.1f ps from the registers' mean (slow), %d moves" \
-            [lindex $gate 0] $before $offset $moves]
+        set trim [[$inst getMaster] getName]
+        if {$moves > 0 && $offset < -$latest} {
+            lassign [trim_macro_gate $gate $mean $offset $trims] offset trim
+        }
+        lappend lines [format "macro gate %-32s %+6.1f ps -> %+6.1f ps from the registers' mean (slow), %d moves, %s" \
+            [lindex $gate 0] $before $offset $moves $trim]
     }
     return $lines
 }

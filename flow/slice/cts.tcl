@@ -66,7 +66,7 @@ report_clock_skew -hold
 # Register file clock gates
 # ------------------------------------------------------------------
 source flow/macro_gates.tcl
-foreach line [balance_macro_gates [macro_gates $macro_master] $macro_gate_window] {
+foreach line [balance_macro_gates [macro_gates $macro_master] $macro_gate_window $macro_gate_trims] {
     puts $line
 }
 

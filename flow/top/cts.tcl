@@ -99,7 +99,7 @@ proc rise_arrival {pin corner} {
 
 set ::clock_tree_built 1
 source flow/macro_gates.tcl
-foreach line [balance_macro_gates [macro_gates $sram_master] $macro_gate_window] {
+foreach line [balance_macro_gates [macro_gates $sram_master] $macro_gate_window $macro_gate_trims] {
     puts $line
 }
 
