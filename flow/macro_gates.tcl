@@ -4,11 +4,7 @@
 
 # A macro's clock gate is a leaf of the tree, so the macro is clocked one gate
 # delay after the registers that feed it, and its hold paths need that much
-# more delay. Each gate that lands later than the window's end is moved onto
-# the net one buffer nearer the root, unless that takes it earlier than the
-# window's start. Times are from the registers' mean arrival at the slow
-# corner. An early macro clock costs only setup into the macro, which has
-# room to spare, and helps its hold and its read data.
+# more delay.
 
 proc gate_offset {gate corner mean} {
     set text ""
@@ -35,29 +31,11 @@ proc tree_parent {net} {
     return ""
 }
 
-# A gate moved up lands early by about a buffer's delay less its own. Its
-# size then sets how much of that it takes back: each trim cell is tried and
-# the one nearest the mean kept.
-proc trim_macro_gate {gate mean offset trims} {
-    set inst [[ord::get_db_block] findInst [lindex $gate 0]]
-    set kept [[$inst getMaster] getName]
-    set best_cell $kept
-    set best $offset
-    foreach cell $trims {
-        $inst swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set trimmed [gate_offset $gate slow $mean]
-        if {abs($trimmed) < abs($best)} {
-            set best $trimmed
-            set best_cell $cell
-        }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best_cell]
-    estimate_parasitics -placement
-    return [list $best $best_cell]
-}
-
-# Each gate is {instance macro_clock_pin}; returns one line a gate
+# Each gate is tried on its own leaf net and, when that lands later than the
+# window's end, on the net one buffer nearer the root, at its own size and
+# at each trim size. The place and size nearest the registers' mean at the
+# slow corner are kept. Each gate is {instance macro_clock_pin}, and one line
+# a gate is returned.
 proc balance_macro_gates {gates window trims} {
     lassign $window earliest latest
     set block [ord::get_db_block]
@@ -65,36 +43,38 @@ proc balance_macro_gates {gates window trims} {
     foreach gate $gates {
         set inst [$block findInst [lindex $gate 0]]
         set clock_term [$inst findITerm CLK]
+        set leaf [$clock_term getNet]
+        set size [[$inst getMaster] getName]
         estimate_parasitics -placement
         set mean [mean_clock_arrival clk slow]
         set before [gate_offset $gate slow $mean]
-        set offset $before
-        set moves 0
-        while {$offset > $latest} {
-            set net [$clock_term getNet]
-            set parent [tree_parent $net]
-            if {$parent eq ""} {
-                break
-            }
+
+        set places [list $leaf]
+        set parent [tree_parent $leaf]
+        if {$before > $latest && $parent ne ""} {
+            lappend places $parent
+        }
+        set best [list $before $leaf $size]
+        foreach net $places {
             $clock_term disconnect
-            $clock_term connect $parent
-            estimate_parasitics -placement
-            set moved [gate_offset $gate slow $mean]
-            if {$moved < $earliest} {
-                $clock_term disconnect
-                $clock_term connect $net
+            $clock_term connect $net
+            foreach cell [lsort -unique [concat $size $trims]] {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
                 estimate_parasitics -placement
-                break
+                set offset [gate_offset $gate slow $mean]
+                if {$offset >= $earliest && abs($offset) < abs([lindex $best 0])} {
+                    set best [list $offset $net $cell]
+                }
             }
-            set offset $moved
-            incr moves
         }
-        set trim [[$inst getMaster] getName]
-        if {$moves > 0 && $offset < -$latest} {
-            lassign [trim_macro_gate $gate $mean $offset $trims] offset trim
-        }
-        lappend lines [format "macro gate %-32s %+6.1f ps -> %+6.1f ps from the registers' mean (slow), %d moves, %s" \
-            [lindex $gate 0] $before $offset $moves $trim]
+
+        lassign $best offset net cell
+        $clock_term disconnect
+        $clock_term connect $net
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        lappend lines [format "macro gate %-32s %+6.1f ps -> %+6.1f ps from the registers' mean (slow), %s, %s" \
+            [lindex $gate 0] $before $offset [expr {$net eq $leaf ? "on its leaf" : "one level up"}] $cell]
     }
     return $lines
 }

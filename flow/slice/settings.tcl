@@ -91,10 +91,10 @@ set clock_max_skew     25
 set scan_leaf_band     10.0
 
 # A macro's clock gate adds its own delay after a leaf of the tree. A gate
-# that lands later than this window is moved nearer the root, and one that
-# then lands early by more than the window's end is resized to the nearest.
+# that lands later than this window is also tried one level nearer the root,
+# and every gate at each of these sizes.
 set macro_gate_window  {-15 5}
-set macro_gate_trims   {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
+set macro_gate_trims   {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 
 # ------------------------------------------------------------------
 # Timing repair
