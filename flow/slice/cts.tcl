@@ -35,7 +35,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
+    -max_skew $clock_tree_skew \
     -no_inverters
 
 # ------------------------------------------------------------------

@@ -88,6 +88,13 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_max_skew     25
+
+# The tree builder is given less than the slice may have. Asked for 25 ps
+# with the macro clock gates in place, it left 20.8 ps, and the spread of the
+# slice's registers lowered its views' shortest clock-to-output at FF by up
+# to 24 ps, so the top needed 2,384 hold buffers. Asked for 15 ps, it left
+# 4.6 ps, and the top needed 884 (gate-place-1).
+set clock_tree_skew    15
 set scan_leaf_band     10.0
 
 # A macro's clock gate adds its own delay after a leaf of the tree. A gate
