@@ -3,49 +3,49 @@ rqp_slice,bench_first_write_latency,11
 rqp_slice,bench_ingress_permille,1000
 rqp_slice,bench_ingress_permille_headroom2,511
 rqp_slice,bench_ingress_permille_many_queues,986
-rqp_slice,cell_area_um2,4907.76
+rqp_slice,cell_area_um2,4922.85
 rqp_slice,core_area_um2,11676.4
 rqp_slice,die_area_um2,12177.4
 rqp_slice,excepted_endpoints,0
 rqp_slice,exceptions,2
-rqp_slice,hold_slack_ns,0.01369
+rqp_slice,hold_slack_ns,0.010032
 rqp_slice,period_ns,1
-rqp_slice,power_mw,54.2912
-rqp_slice,setup_slack_ns,0.024752
-rqp_slice,synth_cells,22404
-rqp_slice,timed_endpoints,36634
-rqp_slice,wire_length_um,248168
+rqp_slice,power_mw,22.9005
+rqp_slice,setup_slack_ns,0.054669
+rqp_slice,synth_cells,22529
+rqp_slice,timed_endpoints,36658
+rqp_slice,wire_length_um,242058
 rqp_top,bench_first_write_latency,11
 rqp_top,bench_ingress_permille,1000
 rqp_top,bench_ingress_permille_headroom2,511
 rqp_top,bench_ingress_permille_many_queues,986
-rqp_top,cell_area_um2,6416.94
+rqp_top,cell_area_um2,6397.4
 rqp_top,core_area_um2,35189
 rqp_top,die_area_um2,85854.2
 rqp_top,excepted_endpoints,336
 rqp_top,exceptions,8
-rqp_top,hold_slack_ns,0.007126
+rqp_top,hold_slack_ns,0.009884
 rqp_top,max_delays_ns,1
 rqp_top,period_ns,1
-rqp_top,power_mw,269.996
-rqp_top,setup_slack_ns,0.021171
-rqp_top,synth_cells,27470
-rqp_top,timed_endpoints,49550
-rqp_top,wire_length_um,1.06416e+06
+rqp_top,power_mw,134.85
+rqp_top,setup_slack_ns,0.047253
+rqp_top,synth_cells,27321
+rqp_top,timed_endpoints,49558
+rqp_top,wire_length_um,1.07132e+06
 rqp_top_eco,bench_first_write_latency,11
 rqp_top_eco,bench_ingress_permille,1000
 rqp_top_eco,bench_ingress_permille_headroom2,511
 rqp_top_eco,bench_ingress_permille_many_queues,986
-rqp_top_eco,cell_area_um2,6417.5
+rqp_top_eco,cell_area_um2,6398.52
 rqp_top_eco,core_area_um2,35189
 rqp_top_eco,die_area_um2,85854.2
 rqp_top_eco,excepted_endpoints,336
 rqp_top_eco,exceptions,8
-rqp_top_eco,hold_slack_ns,0.006231
+rqp_top_eco,hold_slack_ns,0.009886
 rqp_top_eco,max_delays_ns,1
 rqp_top_eco,period_ns,1
-rqp_top_eco,power_mw,269.996
-rqp_top_eco,setup_slack_ns,0.023566
-rqp_top_eco,synth_cells,27470
-rqp_top_eco,timed_endpoints,49550
-rqp_top_eco,wire_length_um,1.06396e+06
+rqp_top_eco,power_mw,134.851
+rqp_top_eco,setup_slack_ns,0.047253
+rqp_top_eco,synth_cells,27321
+rqp_top_eco,timed_endpoints,49558
+rqp_top_eco,wire_length_um,1.07133e+06
