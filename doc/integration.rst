@@ -13,23 +13,36 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-The design as handed over is release 1.2, built from one commit (aa45c03) in
-a clean clone (release-1.2). Its slice is that of release 1.1 and 1.0, with
-the same SHA-256 sums, the design whose slice ports were rebudgeted from
-flat timing (rebudget-1). Its top was rebuilt with the slice's budget timing
-models in every repair step of its own flow and then passed a timing ECO
-(section 7.5, top-route-4). Sections 3, 5.2, 6.2, 6.3 and 7.5 to 7.6 give
-the rebuilt top's figures (release-1.2). Sections 1, 2, 4, 5.1 and 6.1 hold
-figures that did not change with the rebuild, from the runs that they name:
-the floorplan, pins, straps and feed points are those of signoff-3, and the
-clock-tree path of the top's own timing view (section 3) was not read again.
-Figures were read from the build of the run named, in the reports of the
-sign-off command, the outputs of the project's own checks (``check-*``), the
-layout logs and the hand-off views. Figures of signoff-2 are left only in
-section 7.2, because they time the slice built on its first budgets, before
-the rebudget. Figures marked (est.) are estimates, as are all power and
-IR-drop figures and every slack on a path into or out of a register file or
-page SRAM (section 8.2). Release 1.2 is not signed off (section 8.3).
+The design as handed over is release 1.3, built from one commit, 34b8b91
+(release-1.3). It is release 1.2's design with every macro clocked through a
+clock gate of its own, and both levels were rebuilt for it (gate-place-1).
+Sections 3, 5.2, 6.2 and 6.3 give release 1.3's figures, except the top's
+static drop, which is to be filled from the release run. Sections 1, 2, 4,
+5.1 and 6.1 hold figures that did not change, from the runs that they name:
+the floorplan, pins, straps and feed points are those of signoff-3. Sections
+7 and 8 still give the figures of release 1.2 and earlier runs, which were
+not read again on release 1.3. Figures were read from the build of the run
+named, in the reports of the sign-off command, the outputs of the project's
+own checks (``check-*``), the layout logs and the hand-off views. Figures of
+signoff-2 are left only in section 7.2, because they time the slice built on
+its first budgets, before the rebudget. Figures marked (est.) are estimates,
+as are all power and IR-drop figures and every slack on a path into or out
+of a register file or page SRAM (section 8.2). Release 1.2 is not signed off
+(section 8.3), and release 1.3 fails the project's own check of the top's
+clock skew (section 3).
+
+Release 1.3 changes no port, pin position, outline, layer or constraint of
+either level, and the hand-off set holds the same files. Inside both levels,
+each register-file port and each page SRAM is now clocked through its own
+clock gate, which runs the macro's clock only in the cycles in which that
+port reads or writes, and in every cycle of shift mode (section 3). The
+slice's tree was built to a tighter skew so that these branches stay
+balanced, and its insertion delay at SS grew by 15.6 ps, which its timing
+views carry. The top's timing views, its scan-enable tree (section 5.2) and
+the power of both levels (section 6.3) change with it. Two figures need the
+integrator's attention: the top's own registers spread over 35.9 ps at SS,
+over the flow's 25 ps bound, and the slices' registers are clocked up to
+24.0 ps after the top's (section 3).
 
 1 Hand-off set
 ==============
@@ -176,49 +189,94 @@ the APB slave and the APB half of the bridge, through a tree of 6 buffers over
 90 flops at the west end (signoff-3). Both clocks carry 30 ps of setup and
 8 ps of hold uncertainty.
 
+Every macro is clocked through a clock gate of its own, inside its wrapper.
+In each slice, 12 gates drive the ``rclk`` and ``wclk`` pins of the six
+register files, each opened by its port's read or write enable. At the top,
+each page SRAM's ``clk`` has one gate, opened by the bank's enable. All gates
+take ``scan_en`` as test enable, so every macro clock runs in shift mode. In
+the functional mode a macro's clock pin toggles only in the cycles in which
+its port reads or writes.
+
+Each gate stands at the end of a leaf of its level's tree, and its own delay
+would clock the macro after the registers. The tree step therefore tries
+every gate on its leaf and, when it lands more than 5 ps late, one level
+nearer the root, at its own size and six ICG sizes, and keeps the place and
+size that bring the macro clock nearest the registers' mean at SS
+(``flow/macro_gates.tcl``). The macro clocks after that step are given below
+in ps from the mean arrival at the level's registers, on the placement
+estimate (release-1.3, tree step logs). Every gate stayed on its leaf.
+
+=============================  =====  ===================================  ============  ============
+Macros                         Gates  Gate cells                           SS            FF
+=============================  =====  ===================================  ============  ============
+Register files, each slice     12     ICGx1, and ICGx2 at ``u_record1``    -1.0 to +1.7  -3.9 to +1.3
+Page SRAMs, top                4      ICGx8DC                              -2.7 to +4.4  -5.6 to +2.9
+=============================  =====  ===================================  ============  ============
+
+On the sign-off parasitics of the routed top, the page SRAMs' clocks lie
+-6.6 to +9.7 ps from the top's mean at SS and -7.9 to +6.1 ps at FF
+(gate-place-1). Left where the tree builder put them, the gates clocked the
+register files 12 to 18 ps after the registers, and the slice's tree
+builder, asked for 25 ps, spread the registers over 20.8 ps
+(gate-place-1). It is now asked for 15 ps, under the slice's 25 ps bound.
+
 The arrival of ``clk`` at the registers of each level, from that level's
-clock pin, is given below in ps (slice: signoff-3; top: the rebuilt ECO'd
-top of release-1.2, whose own timing view was not read again). ``check-clock`` counts the
-``clk`` pins of all registers and macros of the level. The sign-off mean is
-that over the port registers, to which the port delays are referred. The view
-figure is the clock-tree-path arc of the hand-off Liberty view at 20 ps of
-input slew, rise, least to most. ``pclk`` arrives at its port registers
-93.0 ps after its pin at SS, 66.6 ps at TT and 52.0 ps at FF, with 0.7 ps of
-skew (signoff-3).
+clock pin, is given below in ps (release-1.3). ``check-clock`` counts the
+``clk`` pins of all registers and macros of the level, the slice's on the
+flow's extraction and the top's on the sign-off parasitics. The sign-off
+mean is that over the port registers, to which the port delays are referred.
+The view figure is the clock-tree-path arc of the hand-off Liberty view at
+20 ps of input slew, rise, least to most. ``pclk`` arrives at its port
+registers 74.1 ps after its pin at SS, 53.5 ps at TT and 42.1 ps at FF, with
+0.8 ps of skew (release-1.3).
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice SS     Slice FF     Top SS       Top FF
 =====================================  ===========  ===========  ===========  ===========
-Mean, ``check-clock``                  230.2        130.5        441.7        263.7
-Earliest to latest, ``check-clock``    221.9-242.2  123.4-142.5  431.6-456.1  255.2-273.6
-Skew (flow bound 25)                   20.3         19.1         24.5         18.4
-Mean at the port registers, sign-off   210.0        119.9        413.7        247.4
-Clock-tree path of the timing view     180.3-214.3  107.6-131.3  not read     not read
+Mean, ``check-clock``                  245.8        140.6        421.0        251.2
+Earliest to latest, ``check-clock``    239.9-252.8  134.3-148.1  405.3-441.3  235.8-266.2
+Skew (flow bound 25)                   12.9         13.9         35.9         30.5
+Mean at the port registers, sign-off   226.4        130.4        394.4        235.8
+Clock-tree path of the timing view     200.2-223.3  118.3-136.3  376.9-422.3  221.3-257.1
 =====================================  ===========  ===========  ===========  ===========
 
-Release 1.1's top read a mean of 413.5 and 247.6 ps and a skew of 21.5
-and 19.4 ps; the rebuilt top's tree is about 26 ps longer at SS, and its
-skew at SS lies 0.5 ps inside the flow's bound.
+Release 1.2 read a slice mean of 230.2 and 130.5 ps with 20.3 and 19.1 ps of
+skew, a port-register mean of 210.0 and 119.9 ps and a view path of
+180.3-214.3 ps at SS (signoff-3), and a top mean of 441.7 and 263.7 ps with
+24.5 and 18.4 ps of skew and a port-register mean of 413.7 and 247.4 ps
+(release-1.2). The slice's tree is now 15.6 ps longer at SS and 7.4 ps
+narrower. The top's registers spread over 35.9 ps at SS and 30.5 ps at FF,
+over the flow's bound, and ``check-clock-top`` fails on them. The earliest
+are ``u_dispatch`` and ``u_ingress`` registers, 15.7 ps before the mean at
+SS, and the latest ``u_merge``, ``u_reset`` and ``u_page_table`` registers,
+up to 20.3 ps after it. The page SRAMs lie inside that spread, and the cause
+was not found (gate-place-1). Sign-off's clock check, which bounds only the
+port registers, passes.
 
-The worst clock slew at a register pin is 31.5 ps in the slice and 35.4 ps
-at the top, at TT against a limit of 60 ps (signoff-3).
+The worst clock slew at a register pin is 26.4 ps in the slice and 38.3 ps
+at the top, at TT against a limit of 60 ps (release-1.3; 31.5 and 35.4 ps in
+signoff-3). The port registers of ``clk`` lie within 6.6 ps of their mean in
+the slice and 13.4 ps at the top, against a limit of 50 ps (release-1.3).
 
 The top's tree takes each slice clock pin as a sink whose insertion delay is
 the clock-tree path of the slice's slow and fast views. Before routing it
-places the pins 208.1 to 214.7 ps ahead of the top's mean register arrival at
-SS and 118.8 to 126.9 ps ahead at FF (clock tree stage, signoff-3). The routed
-result of the rebuilt top is given below in ps (release-1.2,
-``check-clock``), with the pin arrival derived as the slice's register
-arrival less its mean above. On release 1.1's top the slices' registers lay
-+6.8 to +11.6 ps from the top's mean at SS.
+places the pins 211.5 to 218.3 ps ahead of the top's mean register arrival
+at SS and 119.4 to 128.0 ps ahead at FF (clock tree stage, release-1.3). The
+routed result is given below in ps (release-1.3, ``check-clock``), with the
+pin arrival derived as the slice's register arrival less its mean above. On
+release 1.2's top the slices' registers lay +0.6 to +2.8 ps from the top's
+mean at SS and -1.1 to -0.5 ps at FF. The pins stand 222 to 232 ps ahead
+of the top's mean at SS, against 227 to 230 ps in release 1.2, so the
+slice's longer tree reaches its registers almost whole, and the east slices
+are clocked about 10 ps after the west ones.
 
 ============  =======  =======  =========================  =========================
 Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
 ============  =======  =======  =========================  =========================
-``u_slice0``  214.3    132.5    +2.8                       -0.7
-``u_slice1``  213.8    132.8    +2.3                       -0.5
-``u_slice2``  212.1    132.1    +0.6                       -1.1
-``u_slice3``  212.9    132.4    +1.4                       -0.8
+``u_slice0``  189.2    114.9    +14.0                      +4.3
+``u_slice1``  199.2    126.1    +24.0                      +15.5
+``u_slice2``  189.1    114.8    +13.9                      +4.2
+``u_slice3``  198.7    125.6    +23.5                      +15.0
 ============  =======  =======  =========================  =========================
 
 4 Resets
@@ -307,29 +365,34 @@ Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift
 mode, so it times no edge of ``scan_en``. The layout flow times its edges only
 at 1 GHz, which they miss by design (-123.8 ps of setup with ``scan_en`` free,
 clock tree stage, signoff-3). At the top, ``scan_en`` drives a tree of 16
-levels (placement, signoff-3) to the top's scan flops and clock gates and to
-the four slices' ``scan_en`` pins. Each slice has a further tree behind
-its pin, which the setup arc of ``scan_en`` in the slice views carries.
+levels of nets with 599 buffers and inverters (placement, release-1.3; 20
+levels in release 1.2) to the top's scan flops and clock gates, among them
+the page SRAMs' gates, and to the four slices' ``scan_en`` pins. Each slice
+has a further tree behind its pin, which the setup arc of ``scan_en`` in the
+slice views carries.
 
 The arrival at each scan-enable pin was measured in flat timing of the
 routed design at SS with ``scan_en`` free (the ``enable`` run of ``make
 flat-top``), as the delay after the ``scan_en`` port. Shift mode leaves
 5,970 ps for it, the 10 ns period less the top's 4 ns scan port budget and
-the 30 ps setup uncertainty. The figures of the rebuilt ECO'd top are given
-below (release-1.2, ``flat_enable_slow.log``); release 1.1's top read at
-most 520.1 ps (rebudget-1).
+the 30 ps setup uncertainty. The figures of the ECO'd top are given below
+(release-1.3, ``flat_enable_slow.log``). Release 1.2's top read at most
+870.0 ps, with 10,275 pins at the top and 8,540 in each slice
+(release-1.2).
 
 =================  =================  ======================  ==============
 Part               Scan-enable pins   Latest after the port   Margin
 =================  =================  ======================  ==============
-Top                10,275             870.0 ps                5,100 ps
-``u_slice0``       8,540              375.2 ps                5,595 ps
-``u_slice1``       8,540              502.6 ps                5,467 ps
-``u_slice2``       8,540              375.2 ps                5,595 ps
-``u_slice3``       8,540              505.5 ps                5,464 ps
+Top                10,279             813.9 ps                5,156 ps
+``u_slice0``       8,552              450.3 ps                5,520 ps
+``u_slice1``       8,552              555.1 ps                5,415 ps
+``u_slice2``       8,552              439.6 ps                5,530 ps
+``u_slice3``       8,552              558.6 ps                5,411 ps
 =================  =================  ======================  ==============
 
-The top's latest pin is ``u_page_table.entry_row[2][55]``'s SE pin.
+The top's latest pin is ``u_merge.gen_lane[22].u_lane.out_skid[2]``'s SE
+pin, and each slice's latest is ``u_cpl.p7_rows[54]``'s. The four page SRAM
+gates add 4 pins at the top and the register file gates 12 in each slice.
 
 The pins are the SE pins of every scan flop and clock gate. The hold side of
 ``scan_en`` was not measured, since a tester holds it for many shift cycles
@@ -367,43 +430,63 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (slice: signoff-3; top: the ECO'd
-top of release-1.2; est.). The sum is that of
-``check-ir-sum``, which adds the worst drop of each level wherever it lies.
+the workload's activity are given below (est.). The slice's are those of
+release-1.3. No sign-off run of release 1.3 has read the top's drop yet, so
+the top and the sum are to be filled from the release run, and release
+1.2's figures are given beside them (top: the ECO'd top of release-1.2;
+slice: signoff-3). The sum is that of ``check-ir-sum``, which adds the worst
+drop of each level wherever it lies.
 
-=====  ======  ======  =====  ==============================================
-Rail   Slice   Top     Sum    Worst place, slice and top (um)
-=====  ======  ======  =====  ==============================================
-VDD    0.46%   1.97%   2.43%  (47.8, 75.3), ``u_page1`` at (146.8, 134.0)
-VSS    0.42%   2.22%   2.64%  (47.8, 75.6), ``u_slice3`` at (241.8, 39.0)
-Limit  0.5%    2.5%    3%
-=====  ======  ======  =====  ==============================================
+=====  ======  ======================  =====  ======================================
+Rail   Slice   Top                     Sum    Worst place in the slice (um)
+=====  ======  ======================  =====  ======================================
+VDD    0.22%   to be filled from the   --     (47.36, 71.01), ``clkbuf_leaf_7__08903_``
+               release run
+VSS    0.23%   to be filled from the   --     (47.36, 70.74), same cell
+               release run
+Limit  0.5%    2.5%                    3%
+=====  ======  ======================  =====  ======================================
 
-The slice's worst places are clock buffers at the north end of a register
-file's pin channel. An M6 strap pair along the slice's north core edge took
-that drop from 0.60% to 0.46% (rebudget-1).
+Release 1.2 read 0.46% and 0.42% in the slice, 1.97% and 2.22% at the top
+and a sum of 2.43% and 2.64%, on VDD and VSS. Its worst places at the top
+were ``u_page1`` at (146.8, 134.0) um on VDD and ``u_slice3`` at (241.8,
+39.0) um on VSS. The slice's worst places are clock buffers at the north
+end of a register file's pin channel. An M6 strap pair along the slice's
+north core edge took that drop from 0.60% to 0.46% (rebudget-1), and with
+the macro clocks gated it is about half that (release-1.3).
 
 6.3 Macro power
 ---------------
 
 The power assumed for each macro is given below. The specification takes 3 mW
 for each register file and 5 mW for each page SRAM, and sign-off adds these
-figures to each macro's Liberty power at the workload (signoff-3, est.).
+figures to each macro's Liberty power at the workload (release-1.3, est.).
+With its clock gated, a macro's Liberty power is its leakage and the edges of
+the cycles in which its port works.
 
 ======================  ===========  =============  =================  ==============
 Macro                   Count        Specification  Liberty, workload  Sign-off total
 ======================  ===========  =============  =================  ==============
-``fakeregfile_128x64``  6 a slice    3 mW           5.5 mW             8.5 mW
-``fakeram_256x128``     4            5 mW           2.8 mW             7.8 mW
-``rqp_slice``           4            40 mW          n/a                54.3 mW
+``fakeregfile_128x64``  6 a slice    3 mW           0.3 mW             3.3 mW
+``fakeram_256x128``     4            5 mW           0.36 mW            5.4 mW
+``rqp_slice``           4            40 mW          n/a                22.9 mW
 ======================  ===========  =============  =================  ==============
 
-The slice draws 54.3 mW at TT, 51.1 mW of it in its register files, and the
-top 270.0 mW with its four slices counted at 54.3 mW each (release-1.2,
-est.; 270.5 mW in release 1.1). The spine's own share, the top's figure
-less its four slices, is 52.8 mW, 5.31 mW of it in its clock tree.
-A register file is counted at about 8.5 mW where the specification takes
-3 mW, so the IR figures of section 6.2 are conservative.
+The slice draws 22.9 mW at TT, 19.8 mW of it in its register files, and the
+register files' clock pins take 1.0 mW of that (release-1.3, est.). In
+release 1.2 the slice drew 54.3 mW, of which the register files took 51.1 mW
+and their free-running clock pins 32.3 mW (power-1). The spine, the ECO'd
+top without its slices, draws 43.2 mW, 5.45 mW of it in its clock tree and
+0.88 mW in the page SRAMs' clock pins, against 52.8, 5.31 and 10.76 mW in
+release 1.2. The top with each slice counted at its own figure draws 134.9
+mW (270.0 mW in release 1.2). The sign-off runs read for this issue left out
+the check of the levels, so their own top figure, 43.25 mW, counts the
+slices at nothing, and the 134.9 mW is the spine's figure plus four times
+the slice's. Over the window of full-rate traffic of power-1
+(``signoff/rqp_slice_busy.toml``) the slice draws 52.9 mW, against 68.7 mW
+in release 1.2. The 12 macro gates of a slice draw 5 uW and the 4 of the
+top 9 uW. The sign-off totals of the macros now lie within 0.4 mW of the
+specification's figures.
 
 7 Constraints
 =============

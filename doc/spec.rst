@@ -254,8 +254,14 @@ Unit                   Function
 
 SRAMs, clock gates and synchronizers appear only behind the wrappers
 ``rqp_ram_sp``, ``rqp_ram_1r1w``, ``rqp_clock_gate`` and ``rqp_sync``. The
-stages of the 512-bit paths are clock-gated by stage, and the gates take
-``scan_en`` as test enable.
+stages of the 512-bit paths are clock-gated by stage. Each macro port is
+also clocked through an ``rqp_clock_gate`` of its own inside its wrapper, so
+that a macro draws no clock-pin energy in a cycle that does not use it.
+``rqp_ram_1r1w`` gates ``rclk`` with ``read_enable`` and ``wclk`` with
+``write_enable``, and ``rqp_ram_sp`` gates the page SRAM's ``clk`` with
+``enable``. Every gate takes ``scan_en`` as test enable, which
+``rqp_page_table`` receives from ``rqp_top`` for the page SRAMs, so all
+clocks run in shift mode.
 
 4 Pipeline
 ==========
@@ -643,30 +649,55 @@ straps at 45 um or less is required to meet the top's share of section 10.5.
 ============
 
 ``clk`` enters at the west end of the spine. Its tree is buffered from the
-pin to a root at the centre of the sinks, 24 um west of the die centre, and
-branches from there to the four slice clock pins in the middle of each
-control group and to the spine's registers. The slice clock pins are sinks
-that carry the slice's insertion delay from its timing view, and the page
-SRAMs' clock pins are ordinary sinks. The tree builder is asked for 18 ps of
-skew, so that the routed tree stays under 25 ps. In the routed top
-(runs/signoff-2.rst) the top's registers and SRAM clock pins spread over
-19.3 ps at SS and 17.2 ps at FF around a mean of 439 and 258 ps, and the
-slices' registers arrive from 2.3 ps before to 3.1 ps after that mean at SS
-(1.9 to 0.8 ps before at FF). ``pclk`` has a small tree at the west end only.
+pin to a root near the centre of the sinks, 30.6 um west of the die centre
+in release 1.3 (3.8 um in release 1.2), and branches from there to the four
+slice clock pins in the middle of each control group and to the spine's
+registers. The slice clock pins are sinks that carry the slice's insertion
+delay from its timing view. Each page SRAM's clock pin is driven by its own
+clock gate (section 3), which the tree builder places as a sink on a leaf.
+The tree builder is asked for 18 ps of skew, so that the routed tree stays
+under 25 ps.
 
-The slice's tree starts at its ``clk`` pin in the middle of the south edge,
-with a skew limit of 25 ps. The 22 stage clock gates stand near the root, each
-with its subtree over the flops of its stage, and the register files are
-ordinary sinks of the tree. The figures of the routed slice in
-runs/slice-route-1.rst are given below.
+A macro clock gate adds its own delay after its leaf, so it would clock the
+macro after the registers. Once the tree is built, each macro gate is tried
+on its leaf and, when it lands more than 5 ps after the registers' mean at
+SS, on the net one buffer nearer the root, at its own size and six ICG
+sizes. The place and size nearest the registers' mean are kept. The page
+SRAM gates of release 1.3 stayed on their leaves at their own size, and
+their clock pins lie -6.6 to +9.7 ps from the top's mean at SS and -7.9 to
++6.1 ps at FF in the routed top (runs/gate-place-1.rst).
 
-=============================  ==========  ==========
-Figure                         SS          FF
-=============================  ==========  ==========
-Mean register latency          213 ps      122 ps
-Spread of register arrivals    18.6 ps     14.5 ps
-Register files from the mean   0 to +6 ps  0 to +6 ps
-=============================  ==========  ==========
+The routed top of release 1.3 does not meet the 25 ps. Its registers and
+SRAM clock pins spread over 35.9 ps at SS and 30.5 ps at FF around a mean of
+421.0 and 251.2 ps, and the slices' registers arrive 13.9 to 24.0 ps after
+that mean at SS (4.2 to 15.5 ps at FF), the east pair about 10 ps after the
+west pair (runs/release-1.3.rst, runs/gate-place-1.rst). In release 1.2 the
+spread was 24.5 and 18.4 ps, and the slices' registers lay +0.6 to +2.8 ps
+from the mean at SS (runs/release-1.2.rst). ``pclk`` has a small tree at the
+west end only.
+
+The slice's tree starts at its ``clk`` pin in the middle of the south edge.
+The 22 stage clock gates stand near the root, each with its subtree over
+the flops of its stage. The six register files are clocked through 12 gates,
+one for each port, which are placed as the page SRAM gates are. The tree
+builder is asked for 15 ps of skew within the slice's limit of 25 ps. Asked
+for 25 ps, it left 20.8 ps with the macro gates in place, the slice's views
+then gave clock-to-output up to 24 to 32 ps shorter at FF, and the top
+needed 2,384 hold buffers (runs/gate-place-1.rst). The figures of the routed
+slice of release 1.3 are given below, the register files' at the tree step
+on the placement estimate (runs/release-1.3.rst).
+
+=============================  ================  ================
+Figure                         SS                FF
+=============================  ================  ================
+Mean register latency          245.8 ps          140.6 ps
+Spread of register arrivals    12.9 ps           13.9 ps
+Register files from the mean   -1.0 to +1.7 ps   -3.9 to +1.3 ps
+=============================  ================  ================
+
+The slice of release 1.2 read 230.2 and 130.5 ps of mean latency, with 20.3
+and 19.1 ps of spread (runs/signoff-3.rst). Its register files were
+ordinary sinks, 0 to 6 ps after the mean (runs/slice-route-1.rst).
 
 10 Budgets
 ==========

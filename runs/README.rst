@@ -38,6 +38,8 @@ release-1.1      release, clean clone, make signoff       +58.4     0         +9
 causes-1         added cells of release 1.1 by cause      +50.2     0         +10.1   n/a       n/a      4,683 hold buffers, 78% at input ports
 top-route-4      top rebuilt on the budget models, ECO    +10.7     0         +10.1   0         0        38,787 cells, 2,037 hold buffers, 6,418 um2
 release-1.2      release, one commit, make signoff        +23.6     0         +6.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
+power-1          release 1.2's power by group and cause   n/a       n/a       n/a     n/a       n/a      top 270.0 mW, 51.8% macro clock pins
+gate-place-1     macro clock gates, both levels rebuilt   +20.7     0         +10.2   0         0        37,406 cells, 884 hold buffers, 6,399 um2
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -80,3 +82,9 @@ The records are:
   by ``make signoff`` with the rebuilt top, and judged under the release
   bars at every level; its sign-off lines, own check results, cell kinds,
   port figures and MANIFEST are in ``release-1.2/``.
+* ``power-1.rst``: release 1.2's power by group at each level, how often
+  each macro port and register works, the slice at full rate, and the
+  causes; the split by ``flow/power_groups.py`` is in ``power-1/``.
+* ``gate-place-1.rst``: the macro clock gates of release 1.3 placed in both
+  clock trees, their enable and hold paths, the slice's tree bound, and the
+  skew of the routed trees.
