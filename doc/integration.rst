@@ -479,10 +479,7 @@ and their free-running clock pins 32.3 mW (power-1). The spine, the ECO'd
 top without its slices, draws 43.2 mW, 5.45 mW of it in its clock tree and
 0.88 mW in the page SRAMs' clock pins, against 52.8, 5.31 and 10.76 mW in
 release 1.2. The top with each slice counted at its own figure draws 134.9
-mW (270.0 mW in release 1.2). The sign-off runs read for this issue left out
-the check of the levels, so their own top figure, 43.25 mW, counts the
-slices at nothing, and the 134.9 mW is the spine's figure plus four times
-the slice's. Over the window of full-rate traffic of power-1
+mW (270.0 mW in release 1.2). Over the window of full-rate traffic of power-1
 (``signoff/rqp_slice_busy.toml``) the slice draws 52.9 mW, against 68.7 mW
 in release 1.2. The 12 macro gates of a slice draw 5 uW and the 4 of the
 top 9 uW. The sign-off totals of the macros now lie within 0.4 mW of the

@@ -907,16 +907,16 @@ The remaining budgets are given below.
 =====================  ========================  ==========================================================
 Budget                 Figure                    Basis
 =====================  ========================  ==========================================================
-Cells, slice           22,000 synthesized        22,404 at ``SKID_DEPTH`` 4, 8,518 of them registers
-                                                 (runs/rebudget-1.rst)
-Cells, top             27,500 synthesized        27,470 with 10,247 registers (runs/rebudget-1.rst)
+Cells, slice           22,000 synthesized        22,529 at ``SKID_DEPTH`` 4, 8,518 of them registers
+                                                 (runs/release-1.3.rst)
+Cells, top             27,500 synthesized        27,321 with 10,247 registers (runs/release-1.3.rst)
 Size bar               1.5 times the plan        33,000 a slice and 41,250 at the top, synthesized cells
                                                  without buffers and ties, held by ``check-cells``
-Cells, slice, routed   27,610                    25,937 placed (runs/rebudget-1.rst), not held to the bar
-Cells, top, routed     38,787                    after the timing ECO; 35,643 placed
-                                                 (runs/release-1.2.rst), not held to the bar
-Cells, routed          149,227                   4 x 27,610 in the slices and 38,787 at the top, taps
-                                                 and fill left out (runs/release-1.2.rst)
+Cells, slice, routed   27,910                    25,913 placed (runs/release-1.3.rst), not held to the bar
+Cells, top, routed     37,406                    after the timing ECO; 34,800 placed
+                                                 (runs/release-1.3.rst), not held to the bar
+Cells, routed          149,046                   4 x 27,910 in the slices and 37,406 at the top, taps
+                                                 and fill left out (runs/release-1.3.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
@@ -930,24 +930,24 @@ runs/synth-1.rst), and the top holds seven 634-bit merge stages and
 four-entry completion holds per slice (5,976 of its registers). Nothing was
 padded or cut for size. The sign-off's own size check reads the locked
 ``cells`` figures (52,000 and 30,000, twice the first plan) as the plan, so
-its bar is looser than the one above, and the pending list says so.
+its bar is looser than the one above, and the pending list says so. The
+macro clock gates of release 1.3 add 12 cells to each slice and 4 to the top.
 
-Layout adds 11,384 cells to the top and 5,333 to each slice, and removes 67
-and 127, by the kinds given in runs/release-1.2.rst (hold buffers, setup
+Layout adds 10,138 cells to the top and 5,523 to each slice, and removes 53
+and 142, by the kinds given in runs/release-1.3.rst (hold buffers, setup
 repeaters, design repair and port buffers, the clock tree and ties); the
-top of release 1.1 added 16,073 and removed 287. The routed counts leave out
-the taps (2,071 in a slice and 5,194 at the top) and the fill, so the routed
-design holds 162,705 cells with its taps.
+top of release 1.2 added 11,384 and that of release 1.1 16,073. The routed
+counts leave out the taps (2,071 in a slice and 5,194 at the top) and the
+fill, so the routed design holds 162,524 cells with its taps.
 
 The power estimates above were the planning figures. Sign-off measures power
-on the sustained workload's activity on the routed design: 54.3 mW for the
-slice and 270.0 mW for the top (runs/release-1.2.rst; 270.5 mW in release
-1.1), of which the slice's
-register files take about 51 mW,
-because the sign-off adds the specification's 3 mW for each register file to
-its own Liberty power (about 5.5 mW), so about 8.5 mW each. The IR figures
-of section 10.5 are therefore conservative against the specification's
-3 mW.
+on the sustained workload's activity on the routed design: 22.9 mW for the
+slice and 134.9 mW for the top (runs/release-1.3.rst; 54.3 and 270.0 mW in
+release 1.2). Each macro's clock now runs only in the cycles in which its
+port works, so a register file counts about 3.3 mW, the specification's
+3 mW that sign-off adds and 0.3 mW of its own Liberty power, where it
+counted about 8.5 mW with its clock free-running (runs/power-1.rst). The
+slice's register files take 19.8 mW of its 22.9 mW.
 
 11 Hand-off
 ===========
