@@ -40,6 +40,7 @@ top-route-4      top rebuilt on the budget models, ECO    +10.7     0         +1
 release-1.2      release, one commit, make signoff        +23.6     0         +6.2    0         2 rules  slice PASS, tops OPEN; FAIL under --release
 power-1          release 1.2's power by group and cause   n/a       n/a       n/a     n/a       n/a      top 270.0 mW, 51.8% macro clock pins
 gate-place-1     macro clock gates, both levels rebuilt   +20.7     0         +10.2   0         0        37,406 cells, 884 hold buffers, 6,399 um2
+release-1.3      release, one commit, make signoff        +47.3     0         +9.9    0         2 rules  slice PASS, tops OPEN; top skew 35.9 ps
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -88,3 +89,7 @@ The records are:
 * ``gate-place-1.rst``: the macro clock gates of release 1.3 placed in both
   clock trees, their enable and hold paths, the slice's tree bound, and the
   skew of the routed trees.
+* ``release-1.3.rst``: release 1.3, the macros' clocks gated, built once by
+  ``make signoff`` at 34b8b91 and judged under the release bars; its
+  sign-off lines, own check results, power by group, cell kinds, port
+  figures and MANIFEST are in ``release-1.3/``.
