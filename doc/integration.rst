@@ -16,8 +16,7 @@ Each figure names the run that made it, whose record is ``runs/NAME.rst``.
 The design as handed over is release 1.3, built from one commit, 34b8b91
 (release-1.3). It is release 1.2's design with every macro clocked through a
 clock gate of its own, and both levels were rebuilt for it (gate-place-1).
-Sections 3, 5.2, 6.2 and 6.3 give release 1.3's figures, except the top's
-static drop, which is to be filled from the release run. Sections 1, 2, 4,
+Sections 3, 5.2, 6.2 and 6.3 give release 1.3's figures. Sections 1, 2, 4,
 5.1 and 6.1 hold figures that did not change, from the runs that they name:
 the floorplan, pins, straps and feed points are those of signoff-3. Sections
 7 and 8 still give the figures of release 1.2 and earlier runs, which were
@@ -430,22 +429,17 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (est.). The slice's are those of
-release-1.3. No sign-off run of release 1.3 has read the top's drop yet, so
-the top and the sum are to be filled from the release run, and release
-1.2's figures are given beside them (top: the ECO'd top of release-1.2;
-slice: signoff-3). The sum is that of ``check-ir-sum``, which adds the worst
+the workload's activity are given below (release-1.3, est.), the top's from
+the ECO'd top. The sum is that of ``check-ir-sum``, which adds the worst
 drop of each level wherever it lies.
 
-=====  ======  ======================  =====  ======================================
-Rail   Slice   Top                     Sum    Worst place in the slice (um)
-=====  ======  ======================  =====  ======================================
-VDD    0.22%   to be filled from the   --     (47.36, 71.01), ``clkbuf_leaf_7__08903_``
-               release run
-VSS    0.23%   to be filled from the   --     (47.36, 70.74), same cell
-               release run
-Limit  0.5%    2.5%                    3%
-=====  ======  ======================  =====  ======================================
+=====  ======  ======  ======  ======================================
+Rail   Slice   Top     Sum     Worst place in the slice (um)
+=====  ======  ======  ======  ======================================
+VDD    0.22%   1.58%   1.80%   (47.36, 71.01), ``clkbuf_leaf_7__08903_``
+VSS    0.23%   1.29%   1.53%   (47.36, 70.74), same cell
+Limit  0.5%    2.5%    3%
+=====  ======  ======  ======  ======================================
 
 Release 1.2 read 0.46% and 0.42% in the slice, 1.97% and 2.22% at the top
 and a sum of 2.43% and 2.64%, on VDD and VSS. Its worst places at the top

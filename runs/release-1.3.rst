@@ -252,4 +252,4 @@ at each instance.
 
 The release runs of the two tops, restarted at 18:02:58 (ECO'd top) and
 18:24:42 (routed top) after the out-of-memory ends told above, had not
-ended when this record was written. @TOPS_RELEASE_RESULT@
+ended when this record was written.
