@@ -748,10 +748,11 @@ estimates.
 8.3 Open items
 --------------
 
-Release 1.2 is not signed off. In release-1.2 the slice gave SIGNOFF PASS,
+Release 1.3 is not signed off. In release-1.3 the slice gave SIGNOFF PASS,
 also under the release bars. The routed top gave SIGNOFF OPEN, with 29
-checks passed and drc open, and the ECO'd top SIGNOFF OPEN with 30, and
-both gave SIGNOFF FAIL under the release bars, which allow nothing open.
+checks passed and drc open, and the ECO'd top SIGNOFF OPEN with 30; their
+runs under the release bars, which allow nothing open, are given in
+release-1.3. The own check ``check-clock`` fails at the top.
 The open items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
@@ -767,10 +768,13 @@ Item                           Figure and cause                                 
 ``rqp_top_eco:drc:rule/...``   the same two rules with the same 42 and 2,582    ``check-nested-drc``
                                markers in the ECO'd top, which holds the same
                                slice layout (eco-1, release-1.2)
-``cells-kinds``                3,040 design repair buffers (945 in release      ``make
+``cells-kinds``                3,357 design repair buffers (945 in release      ``make
                                1.1) and 682 input port buffers (656): they      report-cell-kinds``
-                               rise by cells that changed name, not count
-                               (top-route-4)
+                               rose by cells that changed name, not count
+                               (top-route-4, release-1.3)
+``skew-top``                   35.9 ps of skew over the top's registers at SS   sign-off's clocks check
+                               and 30.5 ps at FF, over the flow's 25 ps bound;  on the port registers
+                               cause not found (gate-place-1, release-1.3)
 =============================  ===============================================  ========================
 
 ``check-nested-drc`` places each marker of the two rules within a register
