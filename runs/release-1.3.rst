@@ -43,6 +43,7 @@ allow nothing open, are given in section 7. The last lines were::
     SIGNOFF PASS rqp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
     SIGNOFF OPEN rqp_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF OPEN rqp_top_eco (not signed off): 30 passed; open: drc; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL rqp_top_eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults    (--release)
 
 Both open rows have the counts of every earlier top, at both tops::
 
@@ -132,7 +133,7 @@ of release 1.2.
 Figure (sign-off)              Slice 1.2       Slice 1.3       ECO'd top 1.2   ECO'd top 1.3
 =============================  ==============  ==============  ==============  ==============
 Verdict                        PASS            PASS            OPEN (drc)      OPEN (drc)
-Verdict, ``--release``         PASS            PASS            FAIL (drc)      section 7
+Verdict, ``--release``         PASS            PASS            FAIL (drc)      FAIL (drc)
 Setup slack, SS                +24.8 ps        +54.7 ps        +23.57 ps       +47.25 ps
 Hold slack, FF                 +13.7 ps        +10.0 ps        +6.23 ps        +9.89 ps
 Setup / hold, routed top       n/a             n/a             +21.17 / +7.13  +47.25 / +9.88
@@ -250,6 +251,19 @@ at each instance.
 7. Release runs of the tops
 ===========================
 
-The release runs of the two tops, restarted at 18:02:58 (ECO'd top) and
-18:24:42 (routed top) after the out-of-memory ends told above, had not
-ended when this record was written.
+The ECO'd top's release run, restarted at 18:02:58 after the out-of-memory
+ends told above, ended at 19:24:29 with SIGNOFF FAIL on drc alone, the two
+rows that stand in ``signoff/pending`` with a tool reason and that its
+release bars do not allow open; the other 30 checks passed, the record
+check among them (19 of 19)::
+
+    FAIL  drc          3 of 5 items passed, 4878 s
+            fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (196.44, 30.02) in rqp_top ...
+            fail rule/M4.W.3: 2582 of 'M4 vertical width may not be an even integer multiple ...' at (194.72, 31.95) in rqp_top ...
+    SIGNOFF FAIL rqp_top_eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
+
+The routed top's release run, restarted at 18:24:42, had passed every check
+it had reached (mutants included) and was still in drc at 19:33, when this
+record was closed; it has no verdict here. The routed top's run of make gave
+SIGNOFF OPEN with the same two drc rows, and the hand-off carries the ECO'd
+top.

@@ -21,11 +21,14 @@ Release 1.3 is built from commit 34b8b91, and tag `release-1.3` names the
 commit that adds its record (runs/release-1.3.rst), which changes no file
 that a build step reads. A clean clone of 34b8b91, with an empty build
 folder and an empty HOME, ran `make -j2 signoff` once at that one commit
-(2 h 6 min), and `signoff run --release` judged each level on the same
+(2 h 6 min), and `signoff run --release` judged the slice and the ECO'd top on the same
 build. It is **not signed off**. The slice gives **SIGNOFF PASS**, also
 under the release bars. The routed top and the ECO'd top that the hand-off
 carries both give **SIGNOFF OPEN**: drc is open only on the two M4 rules that
-stand in `signoff/pending` with a tool reason. The tops' runs under the release bars, which allow nothing open, are given in runs/release-1.3.rst. Of the
+stand in `signoff/pending` with a tool reason. Under the release bars, which
+allow nothing open, the ECO'd top gives SIGNOFF FAIL on those two rows alone;
+the routed top's release run was still in drc when the record was closed
+(runs/release-1.3.rst, section 7). Of the
 own checks, `check-clock` fails at the top (below); every other one passes.
 
 What changed since release 1.2: every macro is now clocked through a clock
