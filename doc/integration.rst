@@ -770,8 +770,9 @@ Item                           Figure and cause                                 
                                slice layout (eco-1, release-1.2)
 ``cells-kinds``                3,357 design repair buffers (945 in release      ``make
                                1.1) and 682 input port buffers (656): they      report-cell-kinds``
-                               rose by cells that changed name, not count
-                               (top-route-4, release-1.3)
+                               rose in release 1.2 by cells that changed
+                               name, not count (top-route-4); 317 more design
+                               repair buffers in release-1.3, not traced
 ``skew-top``                   35.9 ps of skew over the top's registers at SS   sign-off's clocks check
                                and 30.5 ps at FF, over the flow's 25 ps bound;  on the port registers
                                cause not found (gate-place-1, release-1.3)

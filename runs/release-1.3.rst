@@ -51,8 +51,8 @@ Both open rows have the counts of every earlier top, at both tops::
     fail rule/M4.W.3: 2582 of 'M4 vertical width may not be an even integer multiple ...' at (194.72, 31.95) in rqp_top ...
 
 The record check compared every figure with ``runs/signoff.csv``, which the
-build of the same commit in the main build folder had written, at all three
-levels. The sign-off lines are in ``release-1.3/signoff.txt``.
+working build of 9870ce8 had written, at all three levels. 34b8b91 adds only
+that file and the pending list to 9870ce8, and no build step reads either. The sign-off lines are in ``release-1.3/signoff.txt``.
 
 .. image:: release-1.3.png
    :width: 800
@@ -66,8 +66,8 @@ The clone's slice (``final.odb`` a8155c5f..., DEF, netlist and GDS; its
 abstract, three timing views and parasitics; both synthesized netlists),
 routed top (``final.odb`` 2f37105d..., DEF, netlist and GDS) and ECO'd top
 (``final.odb`` 38fc248d..., DEF, netlist and GDS) have the SHA-256 sums of
-the build of 34b8b91's flow in the main build folder, from which
-gate-place-1 and ``runs/signoff.csv`` were read. The ECO's log read::
+the working build of 9870ce8, from which gate-place-1 and
+``runs/signoff.csv`` were read. The ECO's log read::
 
     start: worst slack max 5.19
     start: worst slack min 9.64
@@ -120,8 +120,8 @@ same configuration with only that window set
 (``signoff/rqp_slice_busy.toml``, ``--only power``). Release 1.2 drew 68.67 mW
 there and this build 52.92 mW, so the gates save 15.8 mW in busy cycles, and
 31.4 mW over the whole workload, most of whose cycles leave the slice idle.
-The busy window was run on the main build of 34b8b91, whose slice has the
-sum of this build's (section 1), and not in the clone.
+The busy window was run on the working build of 9870ce8, whose slice has
+the sum of this build's (section 1), and not in the clone.
 
 3. Figures against release 1.2
 ==============================
@@ -244,7 +244,7 @@ at each instance.
 * The release runs shared the machine with the runs of make, and for part of
   the time with a run of ``.ci/run`` on another clone, so their times are
   not those of a quiet machine.
-* The busy window's power was read on the main build, not in the clone.
+* The busy window's power was read on the working build, not in the clone.
 * The top's skew over the flow's bound (``skew-top`` in
   ``signoff/pending``) has no cause found; gate-place-1 says what was read.
 

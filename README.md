@@ -130,9 +130,11 @@ Open, in `signoff/pending`:
   register file.
 - `cells-kinds`: the top of release 1.3 keeps every kind of added cell at
   or under release 1.1's count but the design repair buffers (3,357 against
-  945) and the input port buffers (682 against 656), which rose in release
+  945) and the input port buffers (682 against 656). Both rose in release
   1.2 by cells that changed their name, not their count
-  (runs/top-route-4.rst).
+  (runs/top-route-4.rst). The design repair buffers rose by 317 more in
+  release 1.3, which were not traced to a cause; design repair and setup
+  repeaters together fell to 7,034 (7,202 in release 1.2).
 - `limits-cells`: the locked cell figures are twice the first plan and are
   read by the sign-off command as the plan, so its size bar is looser than
   the corrected plan that `check-cells` holds.
