@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000                      # ceiling: twice the planned 26,000 cells of one slice
+cells = 22000                      # planned size of one slice, corrected from 26,000 at first synthesis
 
 [timing]
 

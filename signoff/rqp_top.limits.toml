@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 30000                      # ceiling: twice the planned 15,000 cells of the top's own logic
+cells = 27500                      # planned size of the top's own logic, corrected from 15,000 at first synthesis
 
 [timing]
 max_delay_ns = 1.0                 # longest bound on a crossing or an asynchronous input
