@@ -50,9 +50,12 @@ $(BUDGET_BUILD)/slice_reference_%.log: $(SLICE_FLOW)/final.odb $(SLICE_VIEWS)/rq
 	mv $@.new $@
 	grep '^slice reference' $@
 
+# A model that comes out the same keeps its date, so that a change to the
+# limits that the models do not read leaves the top's layout standing.
 $(BUDGET_BUILD)/rqp_slice_budget_%.lib: $(SLICE_VIEWS)/rqp_slice_%.lib $(BUDGET_BUILD)/slice_reference_%.log \
         $(call sum,flow/slice_budget.py constraints/rqp_slice_budget.sdc signoff/rqp_slice.limits.toml)
-	$(PYTHON_EXE) flow/slice_budget.py --model $< $(BUDGET_BUILD)/slice_reference_$*.log $@
+	$(PYTHON_EXE) flow/slice_budget.py --model $< $(BUDGET_BUILD)/slice_reference_$*.log $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The reference logs and models are kept: they record what the layout was held to.
 .PRECIOUS: $(BUDGET_BUILD)/slice_reference_%.log $(BUDGET_BUILD)/rqp_slice_budget_%.lib
@@ -326,3 +329,47 @@ $(CAUSE_DIR)/gap_%.txt: $(TOP_FLOW)/final.odb $(TOP_FLOW)/final.spef $(call sum,
 	    GAP_SIGNOFF_SPEF=$(ROUTED_TOP_SIGNOFF)/parasitics/$(if $(findstring fast,$*),FF,SS).spef GAP_OUT=$@.new \
 	    $(TOP_LAYPNR) -log $(CAUSE_DIR)/gap_$*.log flow/extraction_gap.tcl > /dev/null
 	mv $@.new $@
+
+# ------------------------------------------------------------------
+# The top's clock tree by stage
+# ------------------------------------------------------------------
+# Arrival at every clk tree cell and clock pin after the tree and at global
+# route, on the estimates with and without the extraction rules, and routed,
+# on the flow's extraction and on sign-off's parasitics of both routed tops.
+# The sign-off stages need both top sign-off runs.
+.PHONY: report-clock-top
+
+CLOCK_READ_DIR    ?= $(TOP_BUILD)/clock_read
+CLOCK_READ_STAGES := cts cts_rules global global_rules routed routed_signoff eco_signoff
+CLOCK_READ_TABLES := $(foreach stage,$(CLOCK_READ_STAGES),$(CLOCK_READ_DIR)/$(stage)_slow.sinks $(CLOCK_READ_DIR)/$(stage)_fast.sinks)
+
+report-clock-top: $(CLOCK_READ_TABLES) $(call sum,flow/clock_compare.py)
+	python3 flow/clock_compare.py $(CLOCK_READ_DIR) --def $(TOP_FLOW)/final.def > $(CLOCK_READ_DIR)/compare.txt
+	grep -E '^(rqp_top|==)' $(CLOCK_READ_DIR)/compare.txt
+
+# Stage and corner of a table named stage_corner
+clock_corner  = $(lastword $(subst _, ,$(1)))
+clock_stage   = $(patsubst %_$(call clock_corner,$(1)),%,$(1))
+clock_process = $(if $(filter slow,$(call clock_corner,$(1))),SS,FF)
+
+clock_database = $(strip \
+    $(if $(filter cts%,$(1)),$(TOP_FLOW)/cts.odb, \
+    $(if $(filter global%,$(1)),$(TOP_FLOW)/global.odb, \
+    $(if $(filter eco%,$(1)),$(ECO_BUILD)/final.odb,$(TOP_FLOW)/final.odb))))
+
+clock_parasitics = $(strip \
+    $(if $(filter cts%,$(1)),placement, \
+    $(if $(filter global%,$(1)),global, \
+    $(if $(filter routed,$(1)),$(TOP_FLOW)/final.spef, \
+    $(if $(filter routed_signoff,$(1)),$(ROUTED_TOP_SIGNOFF)/parasitics/$(2).spef, \
+    $(SIGNOFF_TOP)/parasitics/$(2).spef)))))
+
+.SECONDEXPANSION:
+$(CLOCK_READ_DIR)/%.sinks: $$(call clock_database,$$(call clock_stage,$$*)) $(BUDGET_MODELS) \
+        $(call sum,flow/clock_read.tcl) $(call sum,$(TOP_SETTINGS)) $(call sum,$(TOP_SDC))
+	mkdir -p $(@D)
+	$(TOP_REPAIR_ENV) CLOCK_READ_DB=$< CLOCK_READ_CORNER=$(call clock_corner,$*) \
+	    CLOCK_READ_PARASITICS=$(call clock_parasitics,$(call clock_stage,$*),$(call clock_process,$*)) \
+	    CLOCK_READ_RULES=$(if $(filter %_rules,$(call clock_stage,$*)),1,0) CLOCK_READ_OUT=$(@D)/$* \
+	    $(TOP_LAYPNR) -log $(@D)/$*.log flow/clock_read.tcl > /dev/null
+	grep '^clock read' $(@D)/$*.log
