@@ -1,23 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the top's clk tree between stages, from the tables of clock_read.tcl.
+# -----------------------------------------------------------------------------
+# clock_compare.py : the top's clock tree compared stage by stage
+# -----------------------------------------------------------------------------
 
-clock_compare.py DIR [--def ROUTED.def] [--label NAME]
-
-DIR holds STAGE_CORNER.nodes and STAGE_CORNER.sinks for the stages cts and
-global (estimates by the wire values alone), cts_rules and global_rules
-(estimates by the extraction rules), routed (flow extraction),
-routed_signoff and eco_signoff (sign-off parasitics of the routed and the
-ECO'd top). It prints, per corner:
-  - the spread over the clock pins that check-clock bounds (registers and
-    page SRAMs), with the earliest and latest pins and their leaves;
-  - how much each stage moved each pin, split into what reached the leaf
-    cell's output and what the leaf net itself added, and the tree cells
-    whose own change (their output's less their parent's) is largest;
-  - the spread by group of pins (module path) and by tree level;
-  - the top levels of the tree, with place and arrival.
-With --def, the routed clk tree nets' wire by layer (from the DEF's NETS).
-Generated tables are printed, nothing is written.
-"""
+"""Spread of the pins that check-clock bounds at each stage read by
+clock_read.tcl, and what each stage moved, from the tables in DIR."""
 
 import argparse
 import collections

@@ -1,19 +1,6 @@
 # -----------------------------------------------------------------------------
 # clock_read.tcl : the top's clk tree as built, node by node and sink by sink
 # -----------------------------------------------------------------------------
-# Reads one top database at one corner and writes two tables:
-#   CLOCK_READ_OUT.nodes  every cell of the clk tree: level, place, fanout,
-#                         arrival at its input and output, its output net's
-#                         capacitance, routed length and name
-#   CLOCK_READ_OUT.sinks  every clock pin that check-clock bounds, and the
-#                         slices' clock pins: arrival, leaf cell and path
-# Arrivals are late rising ones, as check-clock reads them.
-#
-# CLOCK_READ_DB          database (.odb) to read
-# CLOCK_READ_CORNER      slow or fast
-# CLOCK_READ_PARASITICS  placement, global or a SPEF file
-# CLOCK_READ_OUT         table path without suffix
-# CLOCK_READ_RULES       1: estimates foretell extraction by the rules file
 
 source flow/top/settings.tcl
 
@@ -30,6 +17,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
+# Parasitics: placement or global estimates, or a SPEF file. With the rules
+# file read, the estimates foretell extraction.
 if {[info exists ::env(CLOCK_READ_RULES)] && $::env(CLOCK_READ_RULES)} {
     set_extraction_rules_file $rules_file
 }
@@ -66,6 +55,8 @@ proc wire_length {net} {
 # ------------------------------------------------------------------
 # Walk the tree from the clk pin
 # ------------------------------------------------------------------
+# One table row for each tree cell and one for each clock pin it reaches.
+# Arrivals are the late rising ones that check-clock reads.
 set nodes  [open $out.nodes w]
 set sinks  [open $out.sinks w]
 puts $nodes [join {cell master x_um y_um level parent fanout in_ps out_ps net_cap_ff wire_um net} "\t"]
