@@ -13,6 +13,28 @@ proc gate_offset {gate corner mean} {
     expr {($early + $late) / 2.0 - $mean}
 }
 
+proc gate_offsets {gate corners means} {
+    lmap corner $corners mean $means {gate_offset $gate $corner $mean}
+}
+
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+# The one buffer between a gate and its macro, where the tree put one
+proc gate_buffer {gate} {
+    set output [lindex [lmap term [$gate getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return ""
+    }
+    return $buffer
+}
+
 proc tree_parent {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -33,10 +55,13 @@ proc tree_parent {net} {
 
 # Each gate is tried on its own leaf net and, when that lands later than the
 # window's end, on the net one buffer nearer the root, at its own size and
-# at each trim size. The place and size nearest the registers' mean at the
-# slow corner are kept. Each gate is {instance macro_clock_pin}, and one line
-# a gate is returned.
-proc balance_macro_gates {gates window trims} {
+# at each trim size, and so is the buffer that the tree may put between a
+# gate and its macro. The place and sizes whose offset from the registers'
+# mean is smallest at the worst of the given corners are kept. A page SRAM
+# gate that sits on the mean at the slow corner can land 10 ps early at the
+# fast one, so the top weighs both. Each gate is {instance macro_clock_pin},
+# and one line a gate is returned.
+proc balance_macro_gates {gates window trims {corners slow} {buffer_trims {}}} {
     lassign $window earliest latest
     set block [ord::get_db_block]
     set lines {}
@@ -45,36 +70,53 @@ proc balance_macro_gates {gates window trims} {
         set clock_term [$inst findITerm CLK]
         set leaf [$clock_term getNet]
         set size [[$inst getMaster] getName]
+        set buffer [gate_buffer $inst]
+        set buffer_sizes [expr {$buffer eq "" ? {{}} : [lsort -unique [concat [[$buffer getMaster] getName] $buffer_trims]]}]
+        set buffer_size [expr {$buffer eq "" ? {} : [[$buffer getMaster] getName]}]
         estimate_parasitics -placement
-        set mean [mean_clock_arrival clk slow]
-        set before [gate_offset $gate slow $mean]
+        set means [lmap corner $corners {mean_clock_arrival clk $corner}]
+        set before [gate_offsets $gate $corners $means]
 
         set places [list $leaf]
         set parent [tree_parent $leaf]
-        if {$before > $latest && $parent ne ""} {
+        if {[lindex $before 0] > $latest && $parent ne ""} {
             lappend places $parent
         }
-        set best [list $before $leaf $size]
+        set best [list $before $leaf $size $buffer_size]
         foreach net $places {
             $clock_term disconnect
             $clock_term connect $net
             foreach cell [lsort -unique [concat $size $trims]] {
                 $inst swapMaster [[ord::get_db] findMaster $cell]
-                estimate_parasitics -placement
-                set offset [gate_offset $gate slow $mean]
-                if {$offset >= $earliest && abs($offset) < abs([lindex $best 0])} {
-                    set best [list $offset $net $cell]
+                foreach buffer_cell $buffer_sizes {
+                    if {$buffer ne ""} {
+                        $buffer swapMaster [[ord::get_db] findMaster $buffer_cell]
+                    }
+                    estimate_parasitics -placement
+                    set offsets [gate_offsets $gate $corners $means]
+                    if {[tcl::mathfunc::min {*}$offsets] >= $earliest
+                        && [worst_offset $offsets] < [worst_offset [lindex $best 0]]} {
+                        set best [list $offsets $net $cell $buffer_cell]
+                    }
                 }
             }
         }
 
-        lassign $best offset net cell
+        lassign $best offsets net cell buffer_cell
         $clock_term disconnect
         $clock_term connect $net
         $inst swapMaster [[ord::get_db] findMaster $cell]
+        if {$buffer ne ""} {
+            $buffer swapMaster [[ord::get_db] findMaster $buffer_cell]
+            set cell "$cell and $buffer_cell"
+        }
         estimate_parasitics -placement
-        lappend lines [format "macro gate %-32s %+6.1f ps -> %+6.1f ps from the registers' mean (slow), %s, %s" \
-            [lindex $gate 0] $before $offset [expr {$net eq $leaf ? "on its leaf" : "one level up"}] $cell]
+        set figures {}
+        foreach corner $corners from $before to $offsets {
+            lappend figures [format "%+6.1f ps -> %+6.1f ps (%s)" $from $to $corner]
+        }
+        lappend lines [format "macro gate %-32s %s from the registers' mean, %s, %s" \
+            [lindex $gate 0] [join $figures ", "] [expr {$net eq $leaf ? "on its leaf" : "one level up"}] $cell]
     }
     return $lines
 }

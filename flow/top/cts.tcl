@@ -13,6 +13,12 @@ source $platform/setRC.tcl
 # The platform's clock estimate is 51 ohm/um; the tree runs on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Estimates foretell extraction, so the tree is balanced on the delays that
+# the routed tree will have. By the wire values alone, its trunks on M6 and M7
+# were priced at M5's resistance and its leaf nets on M2 to M4 below theirs,
+# and routing moved its branches by 3 to 31 ps.
+set_extraction_rules_file $rules_file
+
 # Router settings for the repair steps, where the make rules give them
 if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} {
     source $::env(FLOW_REPAIR_SETTINGS)
@@ -99,7 +105,7 @@ proc rise_arrival {pin corner} {
 
 set ::clock_tree_built 1
 source flow/macro_gates.tcl
-foreach line [balance_macro_gates [macro_gates $sram_master] $macro_gate_window $macro_gate_trims] {
+foreach line [balance_macro_gates [macro_gates $sram_master] $macro_gate_window $macro_gate_trims {slow fast} $macro_buffer_trims] {
     puts $line
 }
 

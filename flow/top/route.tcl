@@ -12,6 +12,11 @@ source flow/top/slice_models.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Estimates foretell extraction. By the wire values alone, the clock's spread
+# read 66 ps at global route where the routed tree had 36 ps, and hold was
+# repaired against it.
+set_extraction_rules_file $rules_file
+
 # Router settings for the repair steps, where the make rules give them
 if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} {
     source $::env(FLOW_REPAIR_SETTINGS)

@@ -116,9 +116,11 @@ set clock_max_skew     25
 
 # A macro's clock gate adds its own delay after a leaf of the tree. A gate
 # that lands later than this window is also tried one level nearer the root,
-# and every gate at each of these sizes.
+# and every gate at each of these sizes, with the buffer that the tree puts
+# behind it at each of the buffer sizes.
 set macro_gate_window  {-15 5}
 set macro_gate_trims   {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set macro_buffer_trims {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # The tree builder is given less than the routed tree may have. Asked for
 # 25 ps, it left 26.7 ps over the registers and SRAM clock pins after
