@@ -19,33 +19,33 @@ rqp_top,bench_first_write_latency,11
 rqp_top,bench_ingress_permille,1000
 rqp_top,bench_ingress_permille_headroom2,511
 rqp_top,bench_ingress_permille_many_queues,986
-rqp_top,cell_area_um2,6397.4
+rqp_top,cell_area_um2,6221.33
 rqp_top,core_area_um2,35189
 rqp_top,die_area_um2,85854.2
 rqp_top,excepted_endpoints,336
 rqp_top,exceptions,8
-rqp_top,hold_slack_ns,0.009884
+rqp_top,hold_slack_ns,0.008765
 rqp_top,max_delays_ns,1
 rqp_top,period_ns,1
-rqp_top,power_mw,134.85
-rqp_top,setup_slack_ns,0.047253
+rqp_top,power_mw,134.669
+rqp_top,setup_slack_ns,0.024653
 rqp_top,synth_cells,27321
 rqp_top,timed_endpoints,49558
-rqp_top,wire_length_um,1.07132e+06
+rqp_top,wire_length_um,1.06149e+06
 rqp_top_eco,bench_first_write_latency,11
 rqp_top_eco,bench_ingress_permille,1000
 rqp_top_eco,bench_ingress_permille_headroom2,511
 rqp_top_eco,bench_ingress_permille_many_queues,986
-rqp_top_eco,cell_area_um2,6398.52
+rqp_top_eco,cell_area_um2,6221.33
 rqp_top_eco,core_area_um2,35189
 rqp_top_eco,die_area_um2,85854.2
 rqp_top_eco,excepted_endpoints,336
 rqp_top_eco,exceptions,8
-rqp_top_eco,hold_slack_ns,0.009886
+rqp_top_eco,hold_slack_ns,0.008765
 rqp_top_eco,max_delays_ns,1
 rqp_top_eco,period_ns,1
-rqp_top_eco,power_mw,134.851
-rqp_top_eco,setup_slack_ns,0.047253
+rqp_top_eco,power_mw,134.669
+rqp_top_eco,setup_slack_ns,0.024653
 rqp_top_eco,synth_cells,27321
 rqp_top_eco,timed_endpoints,49558
-rqp_top_eco,wire_length_um,1.07133e+06
+rqp_top_eco,wire_length_um,1.06149e+06
