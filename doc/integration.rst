@@ -13,35 +13,32 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-The design as handed over is release 1.3, built from one commit, 34b8b91
-(release-1.3). It is release 1.2's design with every macro clocked through a
-clock gate of its own, and both levels were rebuilt for it (gate-place-1).
-Sections 3, 5.2, 6.2 and 6.3 give release 1.3's figures. Sections 1, 2, 4,
-5.1 and 6.1 hold figures that did not change, from the runs that they name:
-the floorplan, pins, straps and feed points are those of signoff-3. Sections
-7 and 8 still give the figures of release 1.2 and earlier runs, which were
-not read again on release 1.3. Figures were read from the build of the run
+The design as handed over is release 1.3.1, built from one commit, 6984207
+(release-1.3.1). It is release 1.3's design, RTL and slice, with the top's
+clock tree balanced on the delays that its routed wires will have
+(clock-top-1). Sections 3, 6.2, 6.3, 7.5 and 7.6 give release 1.3.1's
+figures. Sections 1, 2, 4, 5.1 and 6.1 hold figures that did not change,
+from the runs that they name: the floorplan, pins, straps and feed points
+are those of signoff-3, and the slice is byte for byte that of release-1.3.
+Sections 5.2, 7.1 to 7.4 and 8 give the figures of earlier runs, which were
+not read again on release 1.3.1. Figures were read from the build of the run
 named, in the reports of the sign-off command, the outputs of the project's
 own checks (``check-*``), the layout logs and the hand-off views. Figures of
 signoff-2 are left only in section 7.2, because they time the slice built on
 its first budgets, before the rebudget. Figures marked (est.) are estimates,
 as are all power and IR-drop figures and every slack on a path into or out
-of a register file or page SRAM (section 8.2). Release 1.2 is not signed off
-(section 8.3), and release 1.3 fails the project's own check of the top's
-clock skew (section 3).
+of a register file or page SRAM (section 8.2). The top is not signed off
+only on the sign-off command's drc of the register files inside the slices
+(section 8.3).
 
-Release 1.3 changes no port, pin position, outline, layer or constraint of
-either level, and the hand-off set holds the same files. Inside both levels,
-each register-file port and each page SRAM is now clocked through its own
-clock gate, which runs the macro's clock only in the cycles in which that
-port reads or writes, and in every cycle of shift mode (section 3). The
-slice's tree was built to a tighter skew so that these branches stay
-balanced, and its insertion delay at SS grew by 15.6 ps, which its timing
-views carry. The top's timing views, its scan-enable tree (section 5.2) and
-the power of both levels (section 6.3) change with it. Two figures need the
-integrator's attention: the top's own registers spread over 35.9 ps at SS,
-over the flow's 25 ps bound, and the slices' registers are clocked up to
-24.0 ps after the top's (section 3).
+Release 1.3.1 changes no port, pin position, outline, layer or constraint
+of either level, and the hand-off set holds the same files. Inside the top,
+the tree step and global route now estimate clock wire by the kit's
+extraction rules, and each page SRAM's clock gate and the buffer behind it
+are sized by the worse corner. The top's registers and page SRAM clock pins
+now spread over 20.0 ps at SS and 20.9 ps at FF (35.9 and 30.5 ps in
+release 1.3), and the slices' registers are clocked 12.3 to 16.4 ps after the
+top's mean at SS (section 3). The top's timing views carry the new tree.
 
 1 Hand-off set
 ==============
@@ -200,82 +197,97 @@ Each gate stands at the end of a leaf of its level's tree, and its own delay
 would clock the macro after the registers. The tree step therefore tries
 every gate on its leaf and, when it lands more than 5 ps late, one level
 nearer the root, at its own size and six ICG sizes, and keeps the place and
-size that bring the macro clock nearest the registers' mean at SS
-(``flow/macro_gates.tcl``). The macro clocks after that step are given below
-in ps from the mean arrival at the level's registers, on the placement
-estimate (release-1.3, tree step logs). Every gate stayed on its leaf.
+size that bring the macro clock nearest the registers' mean
+(``flow/macro_gates.tcl``). The slice judges at SS. At the top the buffer
+that the tree puts between gate and page SRAM is sized too, and both are
+judged at the worse of SS and FF, since gates balanced at SS alone came
+about 10 ps early at FF (clock-top-1). The macro clocks after that step are
+given below in ps from the mean arrival at the level's registers, on the
+placement estimate, the slice's from release-1.3 and the top's from
+release-1.3.1 (tree step logs). Every gate stayed on its leaf.
 
 =============================  =====  ===================================  ============  ============
 Macros                         Gates  Gate cells                           SS            FF
 =============================  =====  ===================================  ============  ============
 Register files, each slice     12     ICGx1, and ICGx2 at ``u_record1``    -1.0 to +1.7  -3.9 to +1.3
-Page SRAMs, top                4      ICGx8DC                              -2.7 to +4.4  -5.6 to +2.9
+Page SRAMs, top                4      ICGx2 and ICGx4, BUFx4 or BUFx8      +0.2 to +5.6  -5.4 to 0.0
 =============================  =====  ===================================  ============  ============
 
 On the sign-off parasitics of the routed top, the page SRAMs' clocks lie
--6.6 to +9.7 ps from the top's mean at SS and -7.9 to +6.1 ps at FF
-(gate-place-1). Left where the tree builder put them, the gates clocked the
-register files 12 to 18 ps after the registers, and the slice's tree
-builder, asked for 25 ps, spread the registers over 20.8 ps
++2.3 to +3.7 ps from the top's mean at SS and -8.2 to +2.4 ps at FF
+(release-1.3.1). Left where the tree builder put them, the slice's gates
+clocked the register files 12 to 18 ps after the registers, and the slice's
+tree builder, asked for 25 ps, spread the registers over 20.8 ps
 (gate-place-1). It is now asked for 15 ps, under the slice's 25 ps bound.
 
+The top's tree step and global route estimate clock wire by the kit's
+extraction rules (``set_extraction_rules_file`` before the tree is built
+and before global route), so the tree is balanced on the delays that its
+routed wires will have: the tree step read 18.4 ps of skew at SS and the
+routed top 20.0 ps on sign-off parasitics (release-1.3.1). Release 1.3 had
+estimated by the wire values alone, which price clock wire at M5's
+resistance where the trunks run on M6 and M7 and the leaf nets on M2 to M4,
+and routing then moved its branches by 2.6 to 31.0 ps (clock-top-1).
+
 The arrival of ``clk`` at the registers of each level, from that level's
-clock pin, is given below in ps (release-1.3). ``check-clock`` counts the
+clock pin, is given below in ps, the slice's from release-1.3 (whose slice
+this is) and the top's from release-1.3.1. ``check-clock`` counts the
 ``clk`` pins of all registers and macros of the level, the slice's on the
 flow's extraction and the top's on the sign-off parasitics. The sign-off
 mean is that over the port registers, to which the port delays are referred.
 The view figure is the clock-tree-path arc of the hand-off Liberty view at
 20 ps of input slew, rise, least to most. ``pclk`` arrives at its port
-registers 74.1 ps after its pin at SS, 53.5 ps at TT and 42.1 ps at FF, with
-0.8 ps of skew (release-1.3).
+registers 73.1 ps after its pin at SS, 52.6 ps at TT and 41.3 ps at FF
+(release-1.3.1).
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice SS     Slice FF     Top SS       Top FF
 =====================================  ===========  ===========  ===========  ===========
-Mean, ``check-clock``                  245.8        140.6        421.0        251.2
-Earliest to latest, ``check-clock``    239.9-252.8  134.3-148.1  405.3-441.3  235.8-266.2
-Skew (flow bound 25)                   12.9         13.9         35.9         30.5
-Mean at the port registers, sign-off   226.4        130.4        394.4        235.8
-Clock-tree path of the timing view     200.2-223.3  118.3-136.3  376.9-422.3  221.3-257.1
+Mean, ``check-clock``                  245.8        140.6        411.1        247.5
+Earliest to latest, ``check-clock``    239.9-252.8  134.3-148.1  400.9-420.9  237.5-258.4
+Skew (flow bound 25)                   12.9         13.9         20.0         20.9
+Mean at the port registers, sign-off   226.4        130.4        385.3        232.4
+Clock-tree path of the timing view     200.2-223.3  118.3-136.3  364.3-395.9  220.5-247.9
 =====================================  ===========  ===========  ===========  ===========
 
-Release 1.2 read a slice mean of 230.2 and 130.5 ps with 20.3 and 19.1 ps of
-skew, a port-register mean of 210.0 and 119.9 ps and a view path of
-180.3-214.3 ps at SS (signoff-3), and a top mean of 441.7 and 263.7 ps with
-24.5 and 18.4 ps of skew and a port-register mean of 413.7 and 247.4 ps
-(release-1.2). The slice's tree is now 15.6 ps longer at SS and 7.4 ps
-narrower. The top's registers spread over 35.9 ps at SS and 30.5 ps at FF,
-over the flow's bound, and ``check-clock-top`` fails on them. The earliest
-are ``u_dispatch`` and ``u_ingress`` registers, 15.7 ps before the mean at
-SS, and the latest ``u_merge``, ``u_reset`` and ``u_page_table`` registers,
-up to 20.3 ps after it. The page SRAMs lie inside that spread, and the cause
-was not found (gate-place-1). Sign-off's clock check, which bounds only the
-port registers, passes.
+Release 1.3 read a top mean of 421.0 and 251.2 ps with 35.9 and 30.5 ps of
+skew and a port-register mean of 394.4 and 235.8 ps, and a view path of
+376.9-422.3 and 221.3-257.1 ps (release-1.3). Release 1.2 read 441.7 and
+263.7 ps with 24.5 and 18.4 ps (release-1.2). The earliest of the top's
+registers are now ``u_merge`` lane heads at SS and ``u_merge.held``
+registers at FF, and the latest ``u_ingress.head_side`` registers at SS and
+``u_dispatch.spine_side`` registers at FF, 9.8 and 10.9 ps after the mean
+(release-1.3.1). Sign-off's clock check, which bounds only the port
+registers, reads 19.7 ps of skew (33.4 ps in release 1.3).
 
-The worst clock slew at a register pin is 26.4 ps in the slice and 38.3 ps
-at the top, at TT against a limit of 60 ps (release-1.3; 31.5 and 35.4 ps in
-signoff-3). The port registers of ``clk`` lie within 6.6 ps of their mean in
-the slice and 13.4 ps at the top, against a limit of 50 ps (release-1.3).
+The worst clock slew at a register pin is 26.4 ps in the slice and 40.8 ps
+at the top, at TT against a limit of 60 ps (release-1.3 and release-1.3.1;
+38.3 ps at the top in release 1.3). The port registers of ``clk`` lie
+within 6.6 ps of their mean in the slice and 10.8 ps at the top, against a
+limit of 50 ps (release-1.3, release-1.3.1).
 
 The top's tree takes each slice clock pin as a sink whose insertion delay is
-the clock-tree path of the slice's slow and fast views. Before routing it
-places the pins 211.5 to 218.3 ps ahead of the top's mean register arrival
-at SS and 119.4 to 128.0 ps ahead at FF (clock tree stage, release-1.3). The
-routed result is given below in ps (release-1.3, ``check-clock``), with the
-pin arrival derived as the slice's register arrival less its mean above. On
-release 1.2's top the slices' registers lay +0.6 to +2.8 ps from the top's
-mean at SS and -1.1 to -0.5 ps at FF. The pins stand 222 to 232 ps ahead
-of the top's mean at SS, against 227 to 230 ps in release 1.2, so the
-slice's longer tree reaches its registers almost whole, and the east slices
-are clocked about 10 ps after the west ones.
+the clock-tree path of the slice's budget models, the slice reference
+register's mean of early and late arrival (205.78 ps at SS, 122.23 ps at
+FF). Before routing it places the pins 216.9 to 219.8 ps ahead of the top's
+mean register arrival at SS and 123.9 to 126.7 ps ahead at FF (clock tree
+stage, release-1.3.1). The routed result is given below in ps
+(release-1.3.1, ``check-clock``), with the pin arrival derived as the
+slice's register arrival less its mean above. ``check-clock`` holds the
+mean late arrival over all the slice's registers (245.8 ps at SS), which
+lies about 40 ps after the reference register's mean, so a tree that meets
+the models puts the slices' registers some 12 to 16 ps after the top's mean
+at SS; the bound is 25 ps. In release 1.3 they lay +13.9 to +24.0 ps from
+it at SS and +4.1 to +15.5 ps at FF, the east pair about 10 ps after the
+west pair.
 
 ============  =======  =======  =========================  =========================
 Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
 ============  =======  =======  =========================  =========================
-``u_slice0``  189.2    114.9    +14.0                      +4.3
-``u_slice1``  199.2    126.1    +24.0                      +15.5
-``u_slice2``  189.1    114.8    +13.9                      +4.2
-``u_slice3``  198.7    125.6    +23.5                      +15.0
+``u_slice0``  181.7    116.9    +16.4                      +10.0
+``u_slice1``  179.6    115.3    +14.3                      +8.4
+``u_slice2``  180.5    115.9    +15.1                      +9.0
+``u_slice3``  177.6    114.9    +12.3                      +8.0
 ============  =======  =======  =========================  =========================
 
 4 Resets
@@ -429,18 +441,20 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (release-1.3, est.), the top's from
-the ECO'd top. The sum is that of ``check-ir-sum``, which adds the worst
+the workload's activity are given below (the slice's from release-1.3,
+whose slice this is, and the top's from the ECO'd top of release-1.3.1;
+est.). The sum is that of ``check-ir-sum``, which adds the worst
 drop of each level wherever it lies.
 
 =====  ======  ======  ======  ======================================
 Rail   Slice   Top     Sum     Worst place in the slice (um)
 =====  ======  ======  ======  ======================================
-VDD    0.22%   1.58%   1.80%   (47.36, 71.01), ``clkbuf_leaf_7__08903_``
-VSS    0.23%   1.29%   1.53%   (47.36, 70.74), same cell
+VDD    0.22%   1.55%   1.77%   (47.36, 71.01), ``clkbuf_leaf_7__08903_``
+VSS    0.23%   1.25%   1.49%   (47.36, 70.74), same cell
 Limit  0.5%    2.5%    3%
 =====  ======  ======  ======  ======================================
 
+Release 1.3 read 1.58% and 1.29% at the top and a sum of 1.80% and 1.53%.
 Release 1.2 read 0.46% and 0.42% in the slice, 1.97% and 2.22% at the top
 and a sum of 2.43% and 2.64%, on VDD and VSS. Its worst places at the top
 were ``u_page1`` at (146.8, 134.0) um on VDD and ``u_slice3`` at (241.8,
@@ -454,7 +468,8 @@ the macro clocks gated it is about half that (release-1.3).
 
 The power assumed for each macro is given below. The specification takes 3 mW
 for each register file and 5 mW for each page SRAM, and sign-off adds these
-figures to each macro's Liberty power at the workload (release-1.3, est.).
+figures to each macro's Liberty power at the workload (release-1.3 and
+release-1.3.1, est.).
 With its clock gated, a macro's Liberty power is its leakage and the edges of
 the cycles in which its port works.
 
@@ -470,10 +485,13 @@ The slice draws 22.9 mW at TT, 19.8 mW of it in its register files, and the
 register files' clock pins take 1.0 mW of that (release-1.3, est.). In
 release 1.2 the slice drew 54.3 mW, of which the register files took 51.1 mW
 and their free-running clock pins 32.3 mW (power-1). The spine, the ECO'd
-top without its slices, draws 43.2 mW, 5.45 mW of it in its clock tree and
-0.88 mW in the page SRAMs' clock pins, against 52.8, 5.31 and 10.76 mW in
-release 1.2. The top with each slice counted at its own figure draws 134.9
-mW (270.0 mW in release 1.2). Over the window of full-rate traffic of power-1
+top without its slices, draws 43.1 mW, 5.64 mW of it in its clock tree and
+0.88 mW in the page SRAMs' clock pins (release-1.3.1), against 43.3, 5.45
+and 0.88 mW in release 1.3 and 52.8, 5.31 and 10.76 mW in release 1.2. The
+top with each slice counted at its own figure draws 134.7 mW (134.9 mW in
+release 1.3, 270.0 mW in release 1.2). Of the spine's figure, about 4.4 mW
+are the clock pins of 3,634 ``u_merge`` registers behind seven clock gates
+that the workload never closes (release-1.3.1, section 8; est.). Over the window of full-rate traffic of power-1
 (``signoff/rqp_slice_busy.toml``) the slice draws 52.9 mW, against 68.7 mW
 in release 1.2. The 12 macro gates of a slice draw 5 uW and the 4 of the
 top 9 uW. The sign-off totals of the macros now lie within 0.4 mW of the
@@ -634,22 +652,26 @@ flow's 10 ps by sizing and buffering, locks every cell that keeps its master
 while the new and resized cells are legalised, routes the changed nets
 again, places fill and writes a new GDS. On the top of release 1.1, which
 was routed against the slice's view, it resized 28 cells and added 39 hold
-buffers (eco-1). On the rebuilt top it resized 74 cells and added 8
-repeaters, all for the 10 ps setup margin, and moved no cell
-(top-route-4). ``signoff/rqp_top_eco.toml`` signs the result off with the
-top's limits and a ``[frozen]`` table that keeps the logic, pins and outline
-of the routed top. Flat timing of the rebuilt ECO'd top on sign-off
-parasitics is given below in ps (top-route-4, ``check-flat-timing``). The
-top's own paths read +23.4 ps of setup and +7.1 ps of hold.
+buffers (eco-1). On the top of release 1.3.1 it resized one cell for its
+10 ps setup margin and added none (release-1.3.1).
+``signoff/rqp_top_eco.toml`` signs the result off with the top's limits and
+a ``[frozen]`` table that keeps the logic, pins and outline of the routed
+top. Flat timing of the ECO'd top of release 1.3.1 on sign-off parasitics
+is given below in ps (release-1.3.1, ``check-flat-timing``, functional
+mode). The top's own paths read +23.3 ps of setup and +8.8 ps of hold.
 
 =======================  ============  ============  ============  ============
 Paths                    ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =======================  ============  ============  ============  ============
-Setup across its pins    100.5         124.9         164.9         142.4
-Setup inside             24.7          24.7          24.7          24.7
-Hold across its pins     36.1          38.2          32.3          39.0
-Hold inside              13.8          13.8          13.8          13.8
+Setup across its pins    176.0         144.9         156.7         124.6
+Setup inside             73.2          73.2          73.2          73.2
+Hold across its pins     44.2          40.2          42.6          38.6
+Hold inside              10.1          10.1          10.1          10.1
 =======================  ============  ============  ============  ============
+
+The top of release 1.2 (top-route-4) read 100.5 to 164.9 ps of setup and
+32.3 to 39.0 ps of hold across the pins, and 24.7 and 13.8 ps inside, with
+the slice of that release.
 
 A derivative top keeps both: its flow reads the budget models through
 ``SLICE_SLOW_LIB`` and ``SLICE_FAST_LIB`` as the make rules give them, and it
@@ -669,39 +691,40 @@ loaded (the largest gap over the corners decides, ties by name). The
 delays count from that register's clock arrival, late for the maximum and
 early for the minimum delays. Sign-off loads one corner a session, so the
 register can differ by corner. The registers of ``clk`` and their arrivals
-are given below in ps, in the functional mode. The slice's were read from
-its sign-off timing reports (release-1.0). The top's registers were read
-from the constraints as applied in the sign-off command's timing runs of
-the ECO'd top of release 1.2, and their arrivals in a separate timing
-session of each corner on that run's layout, parasitics and constraints
-(release-1.2).
+are given below in ps, in the functional mode, as read on release 1.3.1
+(``runs/release-1.3.1/port_reference.tcl``): the register that the
+constraints as applied in the sign-off command's timing runs of each level
+name, and its arrivals in a separate timing session of each corner on that
+run's layout, parasitics and constraints. Their midpoints equal the
+reference figures of the sign-off command's own timing facts to 0.05 ps.
+The slice is release 1.3's.
 
 ===========  ======  ======================================================  ======  ======
 Level        Corner  Reference register                                      Late    Early
 ===========  ======  ======================================================  ======  ======
-rqp_slice    SS      ``u_skid.g_entry[2].line[49]``                          227.4   192.6
-rqp_slice    TT      ``u_skid.g_entry[0].line[346]``                         164.3   139.7
-rqp_slice    FF      ``u_skid.g_entry[0].line[243]``                         129.5   110.4
-rqp_top      SS      ``u_dispatch.spine_data[508]``                          441.1   386.3
-rqp_top      TT      ``u_merge.gen_lane[5].u_lane.west_skid[5]``             328.0   287.7
-rqp_top      FF      ``u_merge.gen_lane[49].u_lane.out_skid[2]``             264.6   230.2
+rqp_slice    SS      ``u_alloc.p5_sequence[0]``                              242.6   210.3
+rqp_slice    TT      ``u_realign.p6_below_headroom[24]``                     176.9   152.7
+rqp_slice    FF      ``u_in.p4_beat[233]``                                   139.6   121.3
+rqp_top      SS      ``u_ingress.skid_data[421]``                            411.4   359.3
+rqp_top      TT      ``u_page_table.entry_row[2][13]``                       305.7   270.3
+rqp_top      FF      ``u_merge.gen_lane[0].u_lane.west_skid[6]``             247.2   217.7
 ===========  ======  ======================================================  ======  ======
 
-The ECO'd top of release 1.1 (eco-1) took
-``u_merge.gen_lane[59].u_lane.west_head[4]`` at SS (413.7 and 361.6 ps),
-``u_merge.gen_lane[3].u_lane.merge[1]`` at TT (307.3 and 270.5) and
-``u_ingress.open_length[10]`` at FF (246.5 and 218.4). The rebuilt top's
-tree is about 26 ps longer at SS, and the port delays of the top count from
-these later arrivals. The routed top of release 1.0 took other registers,
-whose arrivals lie within 1.2 ps of release 1.1's
-(``u_desc.entry_address[2][13]`` at SS, 413.1 and 362.2 ps). The slice's
-figures count the constraints' driving cell on ``clk``. The hand-off SDCs
-were written in a session with the slow corner alone, on the flow's
-extraction, and name the register that it found
-(``u_skid.g_entry[2].line[100]`` in the slice's), with no call of the
-helper. The slice's source constraints source the helper by its absolute
-path on the build machine, so the table above stands in for it where the
-source form is read elsewhere.
+``pclk``'s reference registers at the top are ``u_apb.request_wdata[10]``
+at SS (78.7 and 67.5 ps), ``u_bridge.request_toggle`` at TT (56.5 and 48.7)
+and ``u_apb.request_wdata[29]`` at FF (44.3 and 38.3). The ECO'd top of
+release 1.2 took ``u_dispatch.spine_data[508]`` at SS (441.1 and 386.3
+ps), ``u_merge.gen_lane[5].u_lane.west_skid[5]`` at TT (328.0 and 287.7)
+and ``u_merge.gen_lane[49].u_lane.out_skid[2]`` at FF (264.6 and 230.2);
+the slice of release 1.0 took ``u_skid.g_entry[2].line[49]`` at SS (227.4
+and 192.6 ps). The top's tree of release 1.3.1 is about 30 ps shorter at
+SS than release 1.2's, and the port delays of the top count from these
+earlier arrivals. The slice's figures count the constraints' driving cell
+on ``clk``. The hand-off SDCs were written in a session with the slow
+corner alone, on the flow's extraction, and name the register that it
+found, with no call of the helper. The slice's source constraints source
+the helper by its absolute path on the build machine, so the table above
+stands in for it where the source form is read elsewhere.
 
 8 Views and their limits
 ========================
@@ -748,38 +771,45 @@ estimates.
 8.3 Open items
 --------------
 
-Release 1.3 is not signed off. In release-1.3 the slice gave SIGNOFF PASS,
-also under the release bars. The routed top gave SIGNOFF OPEN, with 29
-checks passed and drc open, and the ECO'd top SIGNOFF OPEN with 30; their
-runs under the release bars, which allow nothing open, are given in
-release-1.3. The own check ``check-clock`` fails at the top.
+Release 1.3.1 is not signed off, on the sign-off command's drc alone. In
+release-1.3.1 the slice gave SIGNOFF PASS, also under the release bars. The
+routed top gave SIGNOFF OPEN, with 29 checks passed and drc open, and the
+ECO'd top SIGNOFF OPEN with 30; their runs under the release bars, which
+allow nothing open, are given in release-1.3.1. Every own check passes.
 The open items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
 Item                           Figure and cause                                 Stand-in
 =============================  ===============================================  ========================
-``limits-cells``               the locked ``cells`` figures are twice the       ``check-cells``, on the
-                               first plan, which sign-off reads as the plan,    corrected plan
-                               so its size bar is looser than the plan's
-``rqp_top:drc:rule/M4.S.2``    42 markers within the slices' register files,    ``check-nested-drc``
+``rqp_top:drc:rule/M4.S.2``    58 markers within the slices' register files,    ``check-nested-drc``
                                whose LEF pins the deck draws at the slice but
-                               not at the top (release-1.0)
-``rqp_top:drc:rule/M4.W.3``    2,582 markers, same cause (release-1.0)          ``check-nested-drc``
-``rqp_top_eco:drc:rule/...``   the same two rules with the same 42 and 2,582    ``check-nested-drc``
+                               not at the top (release-1.3.1; 42 in
+                               release-1.0 to release-1.3)
+``rqp_top:drc:rule/M4.W.3``    2,608 markers, same cause (release-1.3.1;        ``check-nested-drc``
+                               2,582 before)
+``rqp_top_eco:drc:rule/...``   the same two rules with the same 58 and 2,608    ``check-nested-drc``
                                markers in the ECO'd top, which holds the same
-                               slice layout (eco-1, release-1.2)
-``cells-kinds``                3,357 design repair buffers (945 in release      ``make
+                               slice layout (release-1.3.1)
+``cells-kinds``                3,549 design repair buffers (945 in release      ``make
                                1.1) and 682 input port buffers (656): they      report-cell-kinds``
                                rose in release 1.2 by cells that changed
-                               name, not count (top-route-4); 317 more design
-                               repair buffers in release-1.3, not traced
-``skew-top``                   35.9 ps of skew over the top's registers at SS   sign-off's clocks check
-                               and 30.5 ps at FF, over the flow's 25 ps bound;  on the port registers
-                               cause not found (gate-place-1, release-1.3)
+                               name, not count (top-route-4); the 317 added
+                               in release-1.3 and 192 more in release-1.3.1
+                               are slew repair buffers on the nets across a
+                               slice edge, where setup repair now buffers
+                               less (release-1.3.1)
 =============================  ===============================================  ========================
 
+Outside that list, the enables of seven ``u_merge`` clock gates open
+whenever their stage can take a beat, not only when one arrives, so the
+workload, which never stalls the host port, never closes them: 3,634
+registers run at the full clock rate, about 4.4 mW of clock pin power
+(release-1.3.1, section 8; est.). This is a matter of power alone; the RTL
+is frozen.
+
 ``check-nested-drc`` places each marker of the two rules within a register
-file, and fails on a marker placed in the spine, and passed on the ECO'd top of
-release-1.2. In signoff-3 and release-1.0 the deck ran on 179 of the top's 891 windows and 36 of the
-slice's 128, and a second draw of signoff-3 (``--seed 7``) on 179 other
-windows of the top showed the same two rules only. No tool outside the project read the hand-off views.
+file, and fails on a marker placed in the spine, and passed on the ECO'd
+top of release-1.3.1. In signoff-3, release-1.0 and release-1.3.1 the deck
+ran on 179 of the top's 891 windows and 36 of the slice's 128, and a second
+draw of signoff-3 (``--seed 7``) on 179 other windows of the top showed the
+same two rules only. No tool outside the project read the hand-off views.

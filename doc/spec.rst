@@ -649,32 +649,36 @@ straps at 45 um or less is required to meet the top's share of section 10.5.
 ============
 
 ``clk`` enters at the west end of the spine. Its tree is buffered from the
-pin to a root near the centre of the sinks, 30.6 um west of the die centre
-in release 1.3 (3.8 um in release 1.2), and branches from there to the four
-slice clock pins in the middle of each control group and to the spine's
-registers. The slice clock pins are sinks that carry the slice's insertion
-delay from its timing view. Each page SRAM's clock pin is driven by its own
-clock gate (section 3), which the tree builder places as a sink on a leaf.
-The tree builder is asked for 18 ps of skew, so that the routed tree stays
-under 25 ps.
+pin to a root near the die centre (1.3 um east and 6.9 um south of it in
+release 1.3.1), and branches from there to the four slice clock pins in the
+middle of each control group and to the spine's registers. The slice clock
+pins are sinks that carry the slice's insertion delay from its budget model.
+Each page SRAM's clock pin is driven by its own clock gate (section 3),
+which the tree builder places as a sink on a leaf. The tree step and global
+route estimate wires by the kit's extraction rules, so the tree is balanced
+on the delays that the routed tree will have. The tree builder is asked for
+18 ps of skew, so that the routed tree stays under 25 ps.
 
 A macro clock gate adds its own delay after its leaf, so it would clock the
 macro after the registers. Once the tree is built, each macro gate is tried
-on its leaf and, when it lands more than 5 ps after the registers' mean at
-SS, on the net one buffer nearer the root, at its own size and six ICG
-sizes. The place and size nearest the registers' mean are kept. The page
-SRAM gates of release 1.3 stayed on their leaves at their own size, and
-their clock pins lie -6.6 to +9.7 ps from the top's mean at SS and -7.9 to
-+6.1 ps at FF in the routed top (runs/gate-place-1.rst).
+on its leaf and, when it lands more than 5 ps after the registers' mean, on
+the net one buffer nearer the root, at its own size and six ICG sizes, and
+the buffer that the tree puts between gate and page SRAM at eight buffer
+sizes. The place and sizes whose offset from the registers' mean is
+smallest at the worse of SS and FF are kept. The page SRAM gates of release
+1.3.1 are ICGx2 and ICGx4 cells with BUFx4 or BUFx8 behind them, +0.2 to
++5.6 ps from the mean at SS and -5.4 to 0.0 ps at FF at the tree step
+(runs/release-1.3.1.rst).
 
-The routed top of release 1.3 does not meet the 25 ps. Its registers and
-SRAM clock pins spread over 35.9 ps at SS and 30.5 ps at FF around a mean of
-421.0 and 251.2 ps, and the slices' registers arrive 13.9 to 24.0 ps after
-that mean at SS (4.2 to 15.5 ps at FF), the east pair about 10 ps after the
-west pair (runs/release-1.3.rst, runs/gate-place-1.rst). In release 1.2 the
-spread was 24.5 and 18.4 ps, and the slices' registers lay +0.6 to +2.8 ps
-from the mean at SS (runs/release-1.2.rst). ``pclk`` has a small tree at the
-west end only.
+The routed top of release 1.3.1 meets the 25 ps. Its registers and SRAM
+clock pins spread over 20.0 ps at SS and 20.9 ps at FF around a mean of
+411.1 and 247.5 ps, and the slices' registers arrive 12.3 to 16.4 ps after
+that mean at SS (8.0 to 10.0 ps at FF; runs/release-1.3.1.rst). Release 1.3
+read 35.9 and 30.5 ps, because its tree had been balanced on estimates by
+the wire values alone, which priced the trunks on M6 and M7 at M5's
+resistance, and routing then moved its branches by 2.6 to 31.0 ps
+(runs/clock-top-1.rst). In release 1.2 the spread was 24.5 and 18.4 ps.
+``pclk`` has a small tree at the west end only.
 
 The slice's tree starts at its ``clk`` pin in the middle of the south edge.
 The 22 stage clock gates stand near the root, each with its subtree over
@@ -908,15 +912,16 @@ The remaining budgets are given below.
 Budget                 Figure                    Basis
 =====================  ========================  ==========================================================
 Cells, slice           22,000 synthesized        22,529 at ``SKID_DEPTH`` 4, 8,518 of them registers
-                                                 (runs/release-1.3.rst)
-Cells, top             27,500 synthesized        27,321 with 10,247 registers (runs/release-1.3.rst)
+                                                 (runs/release-1.3.1.rst)
+Cells, top             27,500 synthesized        27,321 with 10,247 registers (runs/release-1.3.1.rst)
 Size bar               1.5 times the plan        33,000 a slice and 41,250 at the top, synthesized cells
-                                                 without buffers and ties, held by ``check-cells``
-Cells, slice, routed   27,910                    25,913 placed (runs/release-1.3.rst), not held to the bar
-Cells, top, routed     37,406                    after the timing ECO; 34,800 placed
-                                                 (runs/release-1.3.rst), not held to the bar
-Cells, routed          149,046                   4 x 27,910 in the slices and 37,406 at the top, taps
-                                                 and fill left out (runs/release-1.3.rst)
+                                                 without buffers and ties, held by ``check-cells`` and by
+                                                 sign-off's size check
+Cells, slice, routed   27,910                    25,913 placed (runs/release-1.3.1.rst), not held to the bar
+Cells, top, routed     36,646                    after the timing ECO; 34,800 placed
+                                                 (runs/release-1.3.1.rst), not held to the bar
+Cells, routed          148,286                   4 x 27,910 in the slices and 36,646 at the top, taps
+                                                 and fill left out (runs/release-1.3.1.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
@@ -928,21 +933,21 @@ for the top, synthesized with ``SKID_DEPTH`` 4. No legal ``SKID_DEPTH`` reaches
 the first slice figure (20,463 cells at 2, 21,044 at 3 and 21,893 at 4,
 runs/synth-1.rst), and the top holds seven 634-bit merge stages and
 four-entry completion holds per slice (5,976 of its registers). Nothing was
-padded or cut for size. The sign-off's own size check reads the locked
-``cells`` figures (52,000 and 30,000, twice the first plan) as the plan, so
-its bar is looser than the one above, and the pending list says so. The
-macro clock gates of release 1.3 add 12 cells to each slice and 4 to the top.
+padded or cut for size. The locked ``cells`` figures give the corrected
+plan, which the sign-off's own size check reads. The macro clock gates of
+release 1.3 add 12 cells to each slice and 4 to the top.
 
-Layout adds 10,138 cells to the top and 5,523 to each slice, and removes 53
-and 142, by the kinds given in runs/release-1.3.rst (hold buffers, setup
+Layout adds 9,367 cells to the top and 5,523 to each slice, and removes 42
+and 142, by the kinds given in runs/release-1.3.1.rst (hold buffers, setup
 repeaters, design repair and port buffers, the clock tree and ties); the
-top of release 1.2 added 11,384 and that of release 1.1 16,073. The routed
-counts leave out the taps (2,071 in a slice and 5,194 at the top) and the
-fill, so the routed design holds 162,524 cells with its taps.
+top of release 1.3 added 10,138, that of release 1.2 11,384 and that of
+release 1.1 16,073. The routed counts leave out the taps (2,071 in a slice
+and 5,194 at the top) and the fill, so the routed design holds 161,764 cells
+with its taps.
 
 The power estimates above were the planning figures. Sign-off measures power
 on the sustained workload's activity on the routed design: 22.9 mW for the
-slice and 134.9 mW for the top (runs/release-1.3.rst; 54.3 and 270.0 mW in
+slice and 134.7 mW for the top (runs/release-1.3.1.rst; 54.3 and 270.0 mW in
 release 1.2). Each macro's clock now runs only in the cycles in which its
 port works, so a register file counts about 3.3 mW, the specification's
 3 mW that sign-off adds and 0.3 mW of its own Liberty power, where it

@@ -41,6 +41,8 @@ release-1.2      release, one commit, make signoff        +23.6     0         +6
 power-1          release 1.2's power by group and cause   n/a       n/a       n/a     n/a       n/a      top 270.0 mW, 51.8% macro clock pins
 gate-place-1     macro clock gates, both levels rebuilt   +20.7     0         +10.2   0         0        37,406 cells, 884 hold buffers, 6,399 um2
 release-1.3      release, one commit, make signoff        +47.3     0         +9.9    0         2 rules  slice PASS, tops OPEN; top skew 35.9 ps
+clock-top-1      top's clock tree by stage, three fixes   +24.7     0         +8.8    0         n/a      skew 20.0 / 20.9 ps, 783 hold buffers
+release-1.3.1    release, one commit, make signoff        +24.7     0         +8.8    0         2 rules  slice PASS, tops OPEN; skew 20.0 / 20.9 ps
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -93,3 +95,13 @@ The records are:
   ``make signoff`` at 34b8b91 and judged under the release bars; its
   sign-off lines, own check results, power by group, cell kinds, port
   figures and MANIFEST are in ``release-1.3/``.
+* ``clock-top-1.rst``: the top's clock tree of releases 1.2 and 1.3 read
+  stage by stage (``make report-clock-top``), the causes of release 1.3's
+  skew, and the trial builds that fixed them; the comparisons are in
+  ``clock-top-1/``.
+* ``release-1.3.1.rst``: release 1.3.1, the top's clock tree balanced on the
+  routed delays, built once by ``make signoff`` at 6984207 and judged under
+  the release bars; its sign-off lines, own check results, power by group,
+  cell kinds and causes, clock reading, port figures, port references and
+  MANIFEST are in ``release-1.3.1/``, with the two scripts that wrote the
+  excerpts and the port references (``excerpts.sh``, ``port_reference.tcl``).
