@@ -213,6 +213,7 @@ module rqp_tb;
   int           presenting_start_queue = -1;
   int           presenting_length = 0;
   int           ingress_gap_percent = 0;
+  bit           ingress_follow_ready = 0;
   longint       last_start_cycle = 0;
   int           held_reason_queue = -1;
 
@@ -296,16 +297,49 @@ module rqp_tb;
   longint       completion_left_cycle [QUEUES];
   longint       last_answer_cycle = -1;
   int           apb_timeout = 4000;
-  longint       last_apb_cycle = -1000;
+  longint       last_setup_cycle = -1;
 
   // figures
   longint       last_hw_low_cycle = -1000;
+  longint       last_cpl_low_cycle = -1000;
   longint       last_desc_cycle = -1000;
   int           worst_latency = -1;
   int           nominal_latency = 1000;
   longint       write_cycles [$];
   int           write_packets [$];
+  int           write_slices [$];
   int           latency_packets = 0;
+  int           left_out [6];
+  logic [63:0]  first_line_enables [int];
+  int           last_completion_count [QUEUES];
+  logic [127:0] last_completion_data [QUEUES];
+
+  // contention of the latency bound
+  typedef struct {
+    int     packet;
+    int     slice;
+    longint earliest;
+    longint latest;
+  } tail_hold_t;
+
+  typedef struct {
+    int     bank;
+    longint accepted;
+    longint visible;
+    int     reads;
+  } refill_t;
+
+  localparam int LATENCY_BOUND = 12;
+  longint       slice_empty_cycle [4];
+  longint       packet_quiet_from [int];
+  refill_t      refills [$];
+  int           bank_queue [4] = '{-1, -1, -1, -1};
+  longint       bank_reads [4][$];
+  longint       slot_from [$];
+  longint       slot_until [$];
+  longint       slot_pending_from = -1;
+  tail_hold_t   tail_holds [$];
+  tail_hold_t   tail_holds_open [$];
   bit           measure_on = 0;
   longint       measure_first = -1;
   longint       measure_last = -1;
@@ -420,6 +454,7 @@ module rqp_tb;
     core_ready = 0;
     reset_epoch++;
     core_reset_cycle = cycle;
+    bank_queue = '{-1, -1, -1, -1};
   endfunction
 
   function automatic void track_core_reset();
@@ -467,8 +502,69 @@ module rqp_tb;
     end
   endfunction
 
+  // Tail-line hold of a packet that has just closed. A dropped packet holds
+  // its slice as if its lines were sent, and an abort costs a bubble.
+  function automatic void note_packet_end(int id, bit aborted);
+    packet_info_t info;
+    tail_hold_t   hold;
+    int           bytes;
+    int           lines;
+    bit           held;
+    info = model.packets[id];
+    if (decision_placed(info.decision)) begin
+      held = info.tail;
+    end else begin
+      bytes = aborted ? 64 * info.beats : 64 * (info.beats - 1) + 64 - int'(in_side[33:28]);
+      if (bytes > info.length)
+        bytes = info.length;
+      lines = bytes == 0 ? 0 : (context_headroom(info.context_value) + bytes + 63) / 64;
+      held = lines > info.beats;
+    end
+    if (!held && !aborted)
+      return;
+    hold.packet = id;
+    hold.slice = info.slice;
+
+    // The end beat reaches stage 5 five cycles after it is taken
+    hold.earliest = cycle + 5;
+    hold.latest = -1;
+    tail_holds_open.push_back(hold);
+  endfunction
+
+  // A start beat reads its page bank unless the bank's entry register holds
+  // its queue. Only such reads block a refill, and a refill stalls dispatch
+  // after 8 blocked cycles. Reads are counted from 16 cycles before the
+  // descriptor is taken, for start beats that waited in the ingress.
+  function automatic void note_bank_read(int queue);
+    int bank;
+    bank = queue & 3;
+    if (bank_queue[bank] == queue)
+      return;
+    bank_queue[bank] = queue;
+    bank_reads[bank].push_back(cycle);
+    while (bank_reads[bank][0] < cycle - 16)
+      void'(bank_reads[bank].pop_front());
+    foreach (refills[i])
+      if (refills[i].bank == bank && refills[i].visible >= cycle)
+        refills[i].reads++;
+  endfunction
+
+  function automatic void note_refill(int queue);
+    refill_t refill;
+    refill.bank = queue & 3;
+    refill.accepted = cycle;
+    refill.visible = model.pending_changes[model.pending_changes.size() - 1].visible_cycle;
+    refill.reads = 0;
+    for (int i = 0; i < bank_reads[refill.bank].size(); i++)
+      if (bank_reads[refill.bank][i] >= cycle - 16)
+        refill.reads++;
+    refills.push_back(refill);
+  endfunction
+
   function automatic void take_beat();
     int first_new;
+    int open_before;
+    open_before = model.open ? model.open_id : -1;
     first_new = model.packets.size();
     model.beat(in_side, in_data, cycle);
     ingress_taken = 1;
@@ -480,9 +576,16 @@ module rqp_tb;
       measure_last = cycle;
       measure_beats++;
     end
-    for (int id = first_new; id < model.packets.size(); id++)
+    for (int id = first_new; id < model.packets.size(); id++) begin
       if (decision_page_dependent(model.packets[id].decision))
         last_page_drop[model.packets[id].queue] = id;
+      packet_quiet_from[id] = slice_empty_cycle[model.packets[id].slice];
+      note_bank_read(model.packets[id].queue);
+    end
+    if (open_before >= 0 && model.packets[open_before].closed)
+      note_packet_end(open_before, in_side[26]);
+    if (model.packets.size() > first_new && model.packets[model.packets.size() - 1].closed)
+      note_packet_end(model.packets.size() - 1, 0);
   endfunction
 
   function automatic void take_descriptor();
@@ -491,6 +594,7 @@ module rqp_tb;
     model.post(queue, desc_data[63:6], cycle);
     descriptor_taken = 1;
     last_desc_cycle = cycle;
+    note_refill(queue);
     host_posted[queue]++;
     if (host_queued[queue] > 0)
       host_queued[queue]--;
@@ -498,31 +602,106 @@ module rqp_tb;
       want_post[queue] = 0;
   endfunction
 
+  function automatic bit overlaps(longint earliest, longint latest, longint first, longint last);
+    return earliest <= last && latest >= first;
+  endfunction
+
+  // Uncontended packets in the sense of the latency bound
   function automatic void note_first_write(int id);
     packet_info_t info;
     int           latency;
+    longint       quiet;
     info = model.packets[id];
     latency = int'(cycle - info.start_cycle);
-    if (last_hw_low_cycle >= info.start_cycle)
+    if (core_reset_cycle >= info.start_cycle - 400 || info.aborted_other) begin
+      left_out[0]++;
       return;
-    if (last_desc_cycle >= info.start_cycle - REFILL_VISIBLE_LIMIT)
+    end
+
+    // Ready low since the slice last held nothing
+    quiet = packet_quiet_from.exists(id) ? packet_quiet_from[id] : info.start_cycle - 1;
+    if (last_hw_low_cycle > quiet || last_cpl_low_cycle > quiet) begin
+      left_out[1]++;
       return;
-    if (last_apb_cycle >= info.start_cycle - 64)
-      return;
-    // A write of another packet in a cycle this one could have taken means it waited
-    for (int i = write_cycles.size() - 1; i >= 0 && write_cycles[i] >= info.start_cycle + nominal_latency; i--)
-      if (write_packets[i] != id)
+    end
+
+    // Refill stall, configuration slot or tail line in the window
+    foreach (refills[i])
+      if (refills[i].reads >= 8 && overlaps(refills[i].accepted, refills[i].visible, info.start_cycle, cycle)) begin
+        left_out[2]++;
         return;
-    if (core_reset_cycle >= info.start_cycle - 400)
+      end
+    if (slot_pending_from >= 0) begin
+      left_out[3]++;
       return;
-    if (info.aborted_other)
-      return;
+    end
+    foreach (slot_from[i])
+      if (overlaps(slot_from[i], slot_until[i], info.start_cycle, cycle)) begin
+        left_out[3]++;
+        return;
+      end
+    foreach (tail_holds[i])
+      if (overlaps(tail_holds[i].earliest, tail_holds[i].latest, info.start_cycle, cycle)) begin
+        left_out[4]++;
+        return;
+      end
+    foreach (tail_holds_open[i])
+      if (tail_holds_open[i].earliest <= cycle) begin
+        left_out[4]++;
+        return;
+      end
+
+    // Another slice's write granted ahead of it
+    for (int i = write_cycles.size() - 1; i >= 0 && write_cycles[i] >= info.start_cycle + nominal_latency; i--)
+      if (write_slices[i] != info.slice) begin
+        left_out[5]++;
+        return;
+      end
+
     latency_packets++;
     if (latency > nominal_latency + 1)
       note($sformatf("packet %0d of queue %0d: start beat in cycle %0d, first write in cycle %0d, %0d cycles",
                      id, info.queue, info.start_cycle, cycle, latency));
     if (latency > worst_latency)
       worst_latency = latency;
+  endfunction
+
+  function automatic void close_tail_hold(int index, longint latest);
+    tail_holds_open[index].latest = latest;
+    tail_holds.push_back(tail_holds_open[index]);
+    tail_holds_open.delete(index);
+  endfunction
+
+  // A tail-line hold comes at least four cycles before a line made after it
+  function automatic void bound_tail_holds(int id, int slice);
+    for (int i = tail_holds_open.size() - 1; i >= 0; i--)
+      if (tail_holds_open[i].slice == slice
+          && (id > tail_holds_open[i].packet
+              || (id == tail_holds_open[i].packet && model.packets[id].lines_seen == model.packets[id].lines)))
+        close_tail_hold(i, cycle - 3);
+  endfunction
+
+  // A slice that holds nothing has passed its dropped packets within a few cycles
+  function automatic void track_empty_slices();
+    for (int s = 0; s < 4; s++) begin
+      if (model.slice_first_unseen(s) != model.slice_generated[s]
+          || model.slice_first_unseen_completion(s) != model.slice_completions[s])
+        continue;
+      slice_empty_cycle[s] = cycle;
+      for (int i = tail_holds_open.size() - 1; i >= 0; i--)
+        if (tail_holds_open[i].slice == s && tail_holds_open[i].earliest - 5 < cycle)
+          close_tail_hold(i, cycle + 10);
+    end
+
+    // Windows longer than this are reported anyway
+    while (tail_holds.size() > 0 && tail_holds[0].latest < cycle - 1024)
+      void'(tail_holds.pop_front());
+    while (refills.size() > 0 && refills[0].visible < cycle - 1024)
+      void'(refills.pop_front());
+    while (slot_until.size() > 0 && slot_until[0] < cycle - 1024) begin
+      void'(slot_from.pop_front());
+      void'(slot_until.pop_front());
+    end
   endfunction
 
   int           described = 0;
@@ -573,14 +752,19 @@ module rqp_tb;
     model.write_seen(expected, cycle);
     write_cycles.push_back(cycle);
     write_packets.push_back(id);
-    if (write_cycles.size() > 64) begin
+    write_slices.push_back(model.packets[id].slice);
+    if (write_cycles.size() > 256) begin
       void'(write_cycles.pop_front());
       void'(write_packets.pop_front());
+      void'(write_slices.pop_front());
     end
     if (id > max_seen_packet)
       max_seen_packet = id;
-    if (model.packets[id].lines_seen == 1)
+    bound_tail_holds(id, model.packets[id].slice);
+    if (model.packets[id].lines_seen == 1) begin
+      first_line_enables[id] = hw_be;
       note_first_write(id);
+    end
   endfunction
 
   function automatic void check_completion();
@@ -612,6 +796,8 @@ module rqp_tb;
     expected = model.expected_completions[queue].pop_front();
     model.completion_seen(expected);
     completion_left_cycle[queue] = cycle;
+    last_completion_count[queue] = int'(cpl_count);
+    last_completion_data[queue] = cpl_data;
     if (cpl_count !== expected.count || cpl_data !== expected.data)
       fail($sformatf("completion of queue %0d: count %0d data %h, expected count %0d data %h",
                      queue, cpl_count, cpl_data, expected.count, expected.data));
@@ -677,8 +863,9 @@ module rqp_tb;
     check_unknowns();
     if (!hw_ready)
       last_hw_low_cycle = cycle;
-    if (apb_core_busy)
-      last_apb_cycle = cycle;
+    if (!cpl_ready)
+      last_cpl_low_cycle = cycle;
+    track_empty_slices();
     if (measure_on && measure_first >= 0) begin
       if (!in_valid && held_reason_queue >= 0)
         measure_idle++;
@@ -863,6 +1050,14 @@ module rqp_tb;
 
     // An idle cycle comes before a packet is chosen, so a chosen start beat goes out at once
     if (chance(ingress_gap_percent)) begin
+      in_valid = 1'b0;
+      in_side = random64();
+      in_data = '0;
+      return;
+    end
+
+    // Offer a beat only when the registered in_ready will take it
+    if (ingress_follow_ready && in_ready !== 1'b1) begin
       in_valid = 1'b0;
       in_side = random64();
       in_data = '0;
@@ -1167,13 +1362,20 @@ module rqp_tb;
     apb_wdata = write ? wdata : 32'(random64());
     @(posedge pclk);
     #0.001;
+    decode_register(address, kind, index);
     if (!presetn) begin
       aborted = 1;
+
+      // A setup phase in the APB reset may still send its slot
+      if (kind >= REGISTER_COUNTER && slot_pending_from < 0)
+        slot_pending_from = cycle;
     end else begin
-      decode_register(address, kind, index);
       model.expect_access(address, write, wdata, core_ready, expected_error, expected_data, slice);
       epoch = reset_epoch;
       setup_cycle = cycle;
+      last_setup_cycle = cycle;
+      if (slice >= 0 && slot_pending_from < 0)
+        slot_pending_from = cycle;
       setup_pclk = pclk_cycle;
       lower = counter_value(kind, index);
       threshold = slice >= 0 ? model.slice_generated[slice] : 0;
@@ -1213,6 +1415,14 @@ module rqp_tb;
 
       // Slice outputs still waiting when the answer was taken
       last_answer_cycle = cycle;
+
+      // Slot window from the setup phase to the answer. One left open by an
+      // APB reset closes here, since this access waited for its response.
+      if (!aborted && slice >= 0 && slot_pending_from >= 0) begin
+        slot_from.push_back(slot_pending_from);
+        slot_until.push_back(cycle);
+        slot_pending_from = -1;
+      end
       writes_waiting_from = slice >= 0 ? model.slice_first_unseen(slice) : 0;
       completions_waiting_from = slice >= 0 ? model.slice_first_unseen_completion(slice) : 0;
       open_closed = open_id >= 0 ? model.packets[open_id].closed : 1'b1;
@@ -1527,7 +1737,11 @@ module rqp_tb;
     final_checks();
     if (latency_packets == 0)
       fail("no packet ran without contention, so first_write_latency has no value");
+    if (worst_latency > LATENCY_BOUND)
+      fail($sformatf("first write latency of %0d cycles without contention, bound %0d", worst_latency, LATENCY_BOUND));
     $display("FIGURE first_write_latency %0d", worst_latency < 0 ? 0 : worst_latency);
+    note($sformatf("left out of the latency figure: %0d near a reset or abort, %0d ready low, %0d refill, %0d configuration slot, %0d tail line, %0d other slice's write",
+                   left_out[0], left_out[1], left_out[2], left_out[3], left_out[4], left_out[5]));
     for (int c = 0; c < 5; c++) begin
       int total;
       total = 0;
@@ -1720,6 +1934,8 @@ module rqp_tb;
 
     directed_registers();
     directed_commands();
+    for (int kind = 0; kind < 3; kind++)
+      slot_behind_held_packets(kind);
   endtask
 
   // Register map and refusals
@@ -1801,6 +2017,139 @@ module rqp_tb;
     send(queue, 53);
     drain();
     check_cursor(queue);
+  endtask
+
+  function automatic logic [63:0] line_enables(int first, int count);
+    logic [63:0] value;
+    value = '0;
+    for (int i = first; i < first + count && i < 64; i++)
+      value[i] = 1'b1;
+    return value;
+  endfunction
+
+  // Configuration slot behind packets held at the ingress. hw_ready stays low
+  // until the slice freezes and in_ready stays low, so the last packets taken,
+  // one of the accessed queue among them, wait in the ingress register and its
+  // skid when the access reaches the core. Kind 0 reads the cursor, kind 1
+  // writes a new headroom and kind 2 flushes the open batch.
+  task automatic slot_behind_held_packets(int kind);
+    int          plain;
+    int          accessed;
+    int          lengths [7];
+    int          first_id;
+    int          held;
+    int          low;
+    int          waited;
+    int          batch [$];
+    int          next_id;
+    logic [31:0] new_context;
+    logic [63:0] expected;
+    note($sformatf("case slot_behind_held_packets, kind %0d", kind));
+    plain = 546 + 4 * kind;
+    accessed = 556 + 4 * kind;
+    lengths = '{2, 41, 60, 61, 26, 60, 22};
+    new_context = make_context(6, 1024, 9, 1);
+    configure(plain, 6, 1024, 0, 1);
+    configure(accessed, 6, 1024, 6, 1);
+    post_pages(plain, 2);
+    post_pages(accessed, 2);
+    wait_settled();
+    wait_cycles(20);
+
+    // Back to back until the slice freezes
+    hw_mode = READY_LOW;
+    wait_cycles(4);
+    ingress_follow_ready = 1;
+    first_id = model.packets.size();
+    for (int i = 0; i < 12; i++) begin
+      send(plain, 64);
+      send(accessed, lengths[i % 7]);
+    end
+    low = 0;
+    waited = 0;
+    while (low < 16 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      low = in_ready === 1'b1 ? 0 : low + 1;
+    end
+    if (waited == 400)
+      fail("in_ready never stayed low with hw_ready low");
+
+    // Packets of the accessed queue behind the setup phase would meet the slot in free order
+    if (kind != 0)
+      directed_packets.delete();
+    held = model.packets.size();
+    note($sformatf("%0d packets taken before in_ready stayed low, the last in cycle %0d", held - first_id,
+                   last_start_cycle));
+    if (held - first_id < 2 || (model.packets[held - 1].queue != accessed && model.packets[held - 2].queue != accessed))
+      fail($sformatf("no packet of queue %0d among the last two taken before the slice froze", accessed));
+
+    fork
+      case (kind)
+        0: register_access(cursor_address(accessed), 0, 32'd0, CHECK_CURSOR);
+        1: write_register(context_address(accessed), new_context);
+        default: flush(accessed);
+      endcase
+      begin
+        wait (apb_core_busy);
+        wait_cycles(300);
+        hw_mode = READY_ALWAYS;
+      end
+    join
+    note($sformatf("setup phase in cycle %0d, answer in cycle %0d", last_setup_cycle, last_answer_cycle));
+
+    case (kind)
+      0: note($sformatf("cursor of queue %0d read %h", accessed, last_rdata));
+      1: begin
+           wait_sent();
+           drain();
+           for (int id = first_id; id < held; id++) begin
+             if (model.packets[id].queue != accessed)
+               continue;
+             expected = line_enables(6, model.packets[id].length);
+             if (!first_line_enables.exists(id))
+               fail($sformatf("packet %0d of queue %0d never wrote its first line", id, accessed));
+             else if (first_line_enables[id] !== expected)
+               fail($sformatf("packet %0d of queue %0d, taken in cycle %0d before the setup phase in cycle %0d: first line hw_be %h, expected %h from the old headroom",
+                              id, accessed, model.packets[id].start_cycle, last_setup_cycle, first_line_enables[id], expected));
+           end
+
+           // New headroom after the answer
+           next_id = model.packets.size();
+           send(accessed, 41);
+           wait_sent();
+           drain();
+           expected = line_enables(9, 41);
+           if (!first_line_enables.exists(next_id) || first_line_enables[next_id] !== expected)
+             fail($sformatf("packet %0d of queue %0d, taken after the answer: first line hw_be %h, expected %h from the new headroom",
+                            next_id, accessed, first_line_enables.exists(next_id) ? first_line_enables[next_id] : 64'bx,
+                            expected));
+         end
+      default: begin
+           // The FLUSH answer comes after its completion has left cpl_*
+           batch.delete();
+           for (int id = first_id; id < held; id++)
+             if (model.packets[id].queue == accessed) begin
+               batch.push_back(id);
+               if (batch.size() == 4)
+                 batch.delete();
+             end
+           if (batch.size() == 0)
+             fail($sformatf("no record of queue %0d waited at the FLUSH", accessed));
+           else if (last_completion_count[accessed] != batch.size())
+             fail($sformatf("FLUSH of queue %0d: completion with %0d records (data %h), expected the %0d records of packets taken before the setup phase",
+                            accessed, last_completion_count[accessed], last_completion_data[accessed], batch.size()));
+           else
+             foreach (batch[r])
+               if (last_completion_data[accessed][32*r + 16 +: 16] != 16'(model.packets[batch[r]].length))
+                 fail($sformatf("FLUSH of queue %0d: record %0d has length %0d, expected %0d of packet %0d",
+                                accessed, r, last_completion_data[accessed][32*r + 16 +: 16],
+                                model.packets[batch[r]].length, batch[r]));
+         end
+    endcase
+    wait_sent();
+    ingress_follow_ready = 0;
+    drain();
   endtask
 
   // ===========================================================================
@@ -2025,10 +2374,35 @@ module rqp_tb;
                 + model.counters[slice][COUNT_DROP_TOO_LARGE]);
   endfunction
 
+  // 64-byte packets sent to the queues of one slice in turn, 32 a queue.
+  // Every fourth round the queues write their fourth records in consecutive
+  // cycles, so the slice makes one completion per cycle.
+  task automatic in_turn_phase(int first_queue, int count, string name, output int figure);
+    int drops_at_start;
+    for (int i = 0; i < count; i++) begin
+      configure(first_queue + i, 6, 1024, 0, 1);
+      post_pages(first_queue + i, 2);
+    end
+    wait_settled();
+    drops_at_start = slice_drops(first_queue >> 8);
+    start_measure();
+    for (int round = 0; round < 32; round++)
+      for (int i = 0; i < count; i++)
+        send(first_queue + i, 64);
+    wait_sent();
+    measure_on = 0;
+    figure = permille();
+    drain();
+    check_no_drop(first_queue >> 8, drops_at_start);
+    report_measure(name);
+    $display("FIGURE %s %0d", name, figure);
+  endtask
+
   task automatic test_workload();
     int queue;
     int drops_at_start;
     int figure;
+    int many_queues;
 
     // One queue, headroom 0
     queue = 70;
@@ -2045,6 +2419,8 @@ module rqp_tb;
     check_no_drop(0, drops_at_start);
     report_measure("ingress_permille");
     $display("FIGURE ingress_permille %0d", figure);
+    if (figure < 1000)
+      fail($sformatf("one queue at headroom 0 ran at %0d per mille, goal 1000", figure));
 
     // One queue, headroom 2
     queue = 330;
@@ -2075,8 +2451,20 @@ module rqp_tb;
     figure = permille();
     drain();
     check_no_drop(2, drops_at_start);
-    report_measure("ingress_permille_many_queues");
-    $display("FIGURE ingress_permille_many_queues %0d", figure);
+    report_measure("ingress_permille_many_queues_random");
+    $display("FIGURE ingress_permille_many_queues_random %0d", figure);
+    many_queues = figure;
+
+    // Queues of one slice in turn
+    in_turn_phase(800, 4, "ingress_permille_many_queues_in_turn_4", figure);
+    if (figure < many_queues)
+      many_queues = figure;
+    in_turn_phase(816, 16, "ingress_permille_many_queues_in_turn_16", figure);
+    if (figure < many_queues)
+      many_queues = figure;
+    $display("FIGURE ingress_permille_many_queues %0d", many_queues);
+    if (many_queues < 1000)
+      fail($sformatf("many queues of one slice ran at %0d per mille at worst, goal 1000", many_queues));
 
     // All four slices busy
     for (int s = 0; s < 4; s++)
