@@ -102,6 +102,10 @@ figure = "bench_ingress_permille"          # beats accepted per 1000 cycles, 64-
 min = 1000
 
 [[goal]]
+figure = "bench_ingress_permille_many_queues"  # beats accepted per 1000 cycles, 64-byte packets spread over many queues of one slice
+min = 1000
+
+[[goal]]
 figure = "bench_max_first_write_latency"   # cycles from start beat accepted to first host write, no contention
 max = 12
 
