@@ -85,6 +85,7 @@ module rqp_cpl (
     wire                   head_ready;
     wire                   out_free;
     wire                   pop;
+    wire [2:0]             count_next;
 
     genvar i;
 
@@ -248,7 +249,7 @@ module rqp_cpl (
             if (pop) begin
                 read_pointer <= read_pointer + 2'd1;
             end
-            count <= count + {2'd0, create} - {2'd0, pop};
+            count <= count_next;
             if (out_free) begin
                 cpl_valid <= head_ready;
             end
@@ -276,7 +277,11 @@ module rqp_cpl (
         cpl_data <= head_entry[127:0];
     end
 
-    assign stall = (count + {2'd0, creatable}) >= DEPTH;
+    // The slice freezes once the queue will be full. A completion leaving this
+    // cycle frees its entry, so one made every cycle never freezes the slice
+    // while cpl_ready stays high.
+    assign count_next = count + {2'd0, create} - {2'd0, pop};
+    assign stall = count_next >= DEPTH;
 
     // Completions not yet taken by the top
     assign completions_outstanding = count + {2'd0, cpl_valid};

@@ -13,6 +13,8 @@ module rqp_dispatch (
     input  wire [34:0]  beat_side,
     output wire         beat_take,
     input  wire         packet_open,
+    input  wire [1:0]   beats_held,
+    input  wire         beat_left,
 
     input  wire         cfg_request_valid,
     input  wire [2:0]   cfg_request_cmd,
@@ -41,8 +43,11 @@ module rqp_dispatch (
     reg  [2:0]   spine_cmd;
     reg  [7:0]   spine_queue;
     reg  [31:0]  spine_wdata;
+    reg          cfg_counted;
+    reg  [1:0]   cfg_ahead;
 
     wire         spine_free;
+    wire [1:0]   ahead;
     wire         load_cfg;
     wire         load_beat;
     wire         data_clk;
@@ -53,8 +58,28 @@ module rqp_dispatch (
     // A held slot leaves only in a cycle where its slice shows in_ready.
     assign spine_free = !(|((beat_target | cfg_target) & ~slice_in_ready));
 
+    // Beats ahead of a configuration request
+    // The ingress register and skid hold beats that were accepted before the
+    // request reached the core, so before its APB access. They are counted in
+    // the request's first cycle and the slot waits until they have left.
+    assign ahead = cfg_counted ? cfg_ahead : beats_held;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            cfg_counted <= 1'b0;
+        end else begin
+            cfg_counted <= cfg_request_valid && !load_cfg;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (cfg_request_valid) begin
+            cfg_ahead <= ahead - {1'b0, beat_left && (ahead != 2'd0)};
+        end
+    end
+
     // Configuration slots go between packets, ahead of the next start beat
-    assign load_cfg = spine_free && !page_stall && cfg_request_valid && !packet_open;
+    assign load_cfg = spine_free && !page_stall && cfg_request_valid && !packet_open && (ahead == 2'd0);
     assign load_beat = spine_free && !page_stall && beat_valid && !load_cfg;
 
     assign beat_take = load_beat;

@@ -19,6 +19,8 @@ module rqp_ingress (
     output wire [34:0]  beat_side,
     input  wire         beat_take,
     output wire         packet_open,
+    output wire [1:0]   beats_held,
+    output wire         beat_left,
     output reg  [31:0]  ingress_drops
 );
 
@@ -157,5 +159,9 @@ module rqp_ingress (
     assign beat_side[33:28] = abort_item ? 6'd0 : head_side[33:28];
     assign beat_side[34] = abort_item;
     assign packet_open = open;
+
+    // Occupancy seen by configuration slots
+    assign beats_held = {1'b0, head_valid} + {1'b0, skid_valid};
+    assign beat_left = head_pop;
 
 endmodule

@@ -48,6 +48,7 @@ module rqp_merge (
     reg          departed;
     reg  [1:0]   departed_slice;
     reg  [2:0]   held [0:3];
+    reg  [1:0]   recent [0:3];
 
     wire         west_head_valid;
     wire         west_head_is_b;
@@ -71,6 +72,7 @@ module rqp_merge (
     wire         push_out;
     wire         out_free;
     wire [2:0]   held_next [0:3];
+    wire [2:0]   completion_tag [0:3];
     wire [3:0]   write_departed;
 
     wire         west_head_clk;
@@ -349,10 +351,19 @@ module rqp_merge (
             always @(posedge clk) begin
                 if (!reset_n) begin
                     held[i] <= 3'd0;
+                    recent[i] <= 2'd0;
                 end else begin
                     held[i] <= held_next[i];
+                    recent[i] <= {recent[i][0], handover[i]};
                 end
             end
+
+            // A slice presents a completion three cycles after the last write
+            // of its packets was handed over at the earliest, so the writes
+            // handed over in the completion's own cycle and the two before are
+            // not its own. Its tag leaves them out, which frees it once its own
+            // writes have left instead of about three cycles later.
+            assign completion_tag[i] = held[i] - {2'd0, write_departed[i]} - {2'd0, recent[i][0]} - {2'd0, recent[i][1]};
         end
     endgenerate
 
@@ -366,7 +377,7 @@ module rqp_merge (
                 .cpl_valid      (slice_cpl_valid[i]),
                 .cpl_fields     ({slice_cpl_queue[10*i+9:10*i], slice_cpl_count[3*i+2:3*i], slice_cpl_data[128*i+127:128*i]}),
                 .cpl_ready      (slice_cpl_ready[i]),
-                .writes_ahead   (held_next[i]),
+                .writes_ahead   (completion_tag[i]),
                 .write_departed (write_departed[i]),
                 .head_eligible  (cpl_eligible[i]),
                 .head_fields    (cpl_head[i]),

@@ -59,6 +59,8 @@ module rqp_top (
     wire [34:0]  beat_side;
     wire         beat_take;
     wire         packet_open;
+    wire [1:0]   beats_held;
+    wire         beat_left;
     wire [31:0]  ingress_drops;
 
     // Page table
@@ -164,6 +166,8 @@ module rqp_top (
         .beat_side     (beat_side),
         .beat_take     (beat_take),
         .packet_open   (packet_open),
+        .beats_held    (beats_held),
+        .beat_left     (beat_left),
         .ingress_drops (ingress_drops)
     );
 
@@ -215,6 +219,8 @@ module rqp_top (
         .beat_side         (beat_side),
         .beat_take         (beat_take),
         .packet_open       (packet_open),
+        .beats_held        (beats_held),
+        .beat_left         (beat_left),
         .cfg_request_valid (cfg_request_valid),
         .cfg_request_cmd   (cfg_request_cmd),
         .cfg_request_queue (cfg_request_queue),
