@@ -327,15 +327,15 @@ their macros to zero. All queues are then disabled and no page is posted, and
 software must write the contexts and post pages again. An APB access started
 in the first ``pclk`` cycle after ``rst_n`` rises still ends with
 ``apb_slverr``, and software polls STATUS[0] first. Either reset clears both
-halves of the bridge except the core's flag of an outstanding command. A
-command outstanding when ``presetn`` falls still takes effect, and its
-response is discarded.
+halves of the bridge except the core's flag of an outstanding command. What
+becomes of a command under way when ``presetn`` falls is given in the Block
+Specification, section 6.4.
 
 At the slice, ``rst_n`` is synchronous, driven by the top's reset pipeline as
 long as the top's synchronized ``rst_n``, and registered once more inside.
-The slice's first ``in_ready`` = 1 ends its sweep, about 130 cycles after its
-``rst_n`` rises (Block Specification, section 6.3), and the top counts it
-only once that ``rst_n`` has been high for two cycles.
+The slice's first ``in_ready`` = 1 ends its sweep at the time given in the
+Block Specification, section 6.3, and the top counts it only once that
+``rst_n`` has been high for two cycles.
 
 5 Scan
 ======

@@ -123,17 +123,20 @@ The slice boundary follows the rules below.
 * Each ``cfg_valid`` gets one ``cfg_rvalid``, with no ready. It comes only
   after all host writes that entered the slice before the slot, and every
   completion that the slice created before it, have been handed to the top.
-* ``cpl_valid`` rises only after all host writes of the packets in the
-  completion have been handed to the top. The slice holds up to four
-  completions besides the one at ``cpl_*``, and freezes when they are full.
+* A completion is first presented at ``cpl_*`` three cycles after the last
+  host write of its packets was handed to the top, or later. The slice holds
+  up to four completions besides the one at ``cpl_*``, and freezes when they
+  are full.
 * The slice's reset clears ``in_ready``, ``hw_valid``, ``cpl_valid``,
   ``cpl_count``, ``cfg_rvalid`` and ``cfg_rerr``.
 
 The top counts, for each slice, the writes it has taken from that slice and
-not yet sent at ``hw_*``. It tags each completion and configuration response
-of the slice with that count and holds it until that many of the slice's
-writes have left at ``hw_*``. A configuration response also waits until every
-completion that the top took from the slice before it has left ``cpl_*``.
+not yet sent at ``hw_*``. It tags each configuration response of the slice
+with that count, and each completion with that count less the writes taken
+in the completion's own cycle and the two before it, which cannot be its
+own. It holds each one until that many of the slice's writes have left at
+``hw_*``. A configuration response also waits until every completion that
+the top took from the slice before it has left ``cpl_*``.
 
 4 Sideband
 ==========
@@ -150,7 +153,8 @@ Bits     Field   Meaning
 [26]     start   first beat of a packet
 [27]     end     last beat of a packet
 [33:28]  empty   unused bytes at the top of the end beat, end beat only
-[34]     abort   slice port only, closes the open packet with a length error
+[34]     abort   ignored at the top, and at the slice port closes the open packet with a
+                 length error
 [63:35]          ignored at the top, 0 on the spine
 =======  ======  =================================================================
 
@@ -280,7 +284,8 @@ core and, for a slice register or command, to the slice as a configuration
 slot. It completes after the slice's response and after all earlier host
 writes and completions of that slice have left at ``hw_*`` and ``cpl_*``. Its
 latency is some tens of ``pclk`` cycles, and it grows without bound while
-``hw_ready`` or ``cpl_ready`` holds them.
+``hw_ready`` or ``cpl_ready`` holds them, or while a packet of any slice stays
+open at the ingress.
 
 An access ends with ``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect in the
 cases below.
@@ -289,7 +294,7 @@ cases below.
 * A write to an RO register, or a read of COMMAND.
 * A CONTEXT write with log2 stride outside 6 to 13, strides per page outside 1
   to 1024, or reserved bits set.
-* A COMMAND write with a value other than 1 or 2.
+* A COMMAND write whose 32-bit value is other than 1 or 2.
 * INIT of an enabled queue.
 * Any access to core state while the core is in reset or sweeping, including
   one started in the first ``pclk`` cycle after ``rst_n`` rises.
@@ -357,9 +362,9 @@ Requests                            Outcome
 Refill and start beat, one queue    The start beat sees the page row wholly before or wholly after the refill.
                                     With the descriptor FIFO empty, a descriptor accepted in cycle t is seen
                                     by every start beat accepted in cycle t + 16 or later. Behind other
-                                    descriptors it is seen 16 cycles after the one before it, and never later
-                                    than 64 cycles after it was accepted. For earlier start beats the order
-                                    is free.
+                                    descriptors it is seen 16 cycles after the one before it is seen, and
+                                    never later than 64 cycles after it was accepted. For earlier start beats
+                                    the order is free.
 Refill and start beats, one bank    Start beats read first. After a refill has been blocked 8 cycles, dispatch
                                     stalls for 2 cycles, and ``in_ready`` may fall for them.
 Two descriptors, one queue          Posted in the order accepted, into alternate slots.
@@ -367,14 +372,17 @@ Third page while two outstanding    It replaces the current page. The queue drop
                                     until it is initialized.
 Descriptor and INIT clear           The clear enters the descriptor FIFO in order, with ``desc_ready`` held
                                     at 0 while it waits.
-CONTEXT write and packets           Ordered by the configuration slot, which goes ahead of the next start
+CONTEXT write and packets           Ordered by the configuration slot. It follows every beat that the ingress
+                                    held when the access reached the core, and goes ahead of the next start
                                     beat once no packet is open. Packets whose start beat was accepted before
                                     the setup phase, and the packet open when the slot is sent, use the old
                                     context. Those accepted after ``apb_ready`` ended the access use the new
                                     one. In between the order is free, and each packet sees one whole context.
 CURSOR read and packets             A value that the cursor held between the setup phase and the answer.
 Counter read and packets            A value between the counts at the setup phase and at the answer.
-                                    INGRESS_DROPS counts a beat one cycle after it is dropped.
+                                    A beat without start while no packet is open is dropped when it reaches
+                                    the head of the ingress, behind the beats accepted before it, and is
+                                    counted in INGRESS_DROPS a cycle later.
 INIT and packets of the queue       The queue is disabled, so packets behind the disabling write are dropped
                                     as DROP_DISABLED. All host writes of earlier packets of the slice have
                                     left ``hw_*`` before INIT completes. Records waiting in the open batch are
@@ -397,7 +405,9 @@ Writes of different slices          Free order between slices. Slices 0 and 2 sh
 Completions of different slices     Round robin among the slices whose oldest completion no longer waits for
                                     its writes.
 APB to core state, reset or sweep   ``apb_slverr``. ID and STATUS answer normally.
-APB waiting when ``rst_n`` falls    ``apb_slverr``. The sweep undoes any effect.
+APB waiting when ``rst_n`` falls    ``apb_slverr``, except that an access whose answer left the core before
+                                    the reset may still end normally, within four ``pclk`` cycles of the fall.
+                                    The sweep undoes any effect.
 APB while ``presetn`` is low        Not taken, ``apb_ready`` stays 0.
 APB reset, command pending          The command's effect stands and its response is discarded when it
                                     returns. The next access to core state waits until then.

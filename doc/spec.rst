@@ -214,8 +214,17 @@ queue across at least four pages with refills and no drop. It prints
 ``FIGURE ingress_permille N`` at headroom 0 (goal 1000) and
 ``FIGURE ingress_permille_headroom2 N`` at headroom 2, with the data checked.
 The headroom-2 figure is 500 in steady state and reads about 511 over the
-window, because a few beats enter before the first tail line. A many-queue run
-of one slice with refills must also show no drop.
+window, because a few beats enter before the first tail line.
+
+Three more phases send 64-byte packets at headroom 0 to the queues of one
+slice: 64 queues in random order with refills, and 4 and 16 queues in turn
+with 32 packets a queue. In the phases in turn the queues write their fourth
+records in consecutive cycles, so the slice makes one completion per cycle.
+Each phase prints its own figure (``ingress_permille_many_queues_random``,
+``ingress_permille_many_queues_in_turn_4`` and
+``ingress_permille_many_queues_in_turn_16``), and
+``FIGURE ingress_permille_many_queues N`` gives the worst of them (goal
+1000). No phase may drop a packet.
 
 3 Units
 =======
@@ -308,8 +317,10 @@ is 10 cycles for an isolated packet, against a bound of 12. The two spare
 cycles are kept for spine stages if the page path or the write merge misses
 the clock in flat timing. Flat timing of the routed design meets the clock
 without them (section 10.4), so they stay unused. Without contention means that
-``hw_ready`` is high, no refill stall, configuration slot or tail line falls
-in the packet's window, and no other slice's write is granted ahead of it.
+``hw_ready`` and ``cpl_ready`` have stayed high since the packet's slice last
+held no write or completion, no refill stall, configuration slot or tail
+line falls in the packet's window, and no other slice's write is granted
+ahead of it.
 Every bench run prints ``FIGURE first_write_latency N``, the largest latency
 over its packets without contention.
 
@@ -371,7 +382,8 @@ Write skid filling          all slice stages freeze by clock gate, the slice's `
 Completion queue full       all slice stages freeze, the slice's ``in_ready`` falls
 Tail line                   the whole slice pipeline holds one cycle, the slice's ``in_ready`` falls for it
 Refill blocked              on a refill's 8th blocked cycle of read or write, dispatch stalls for 2 cycles
-Configuration slot          takes one spine cycle between packets, ahead of the next start beat
+Configuration slot          waits for the beats that the ingress held when it reached the core, then takes
+                            one spine cycle between packets, ahead of the next start beat
 Start beat in open packet   one ingress bubble for the abort sent to the open packet
 ``hw_ready`` low            output register holds, pair grants fall as their entries fill
 Completion waiting          held in its slice until its writes have been handed over, then in the top
@@ -390,13 +402,23 @@ register, plus a line that may still be made in the current cycle, reach
 ``hw_ready`` low without a freeze. The depth is 4, the legal depth nearest
 the planned slice size (section 10.6).
 
+The completion queue freezes the slice when the completions that it will
+hold in the next cycle reach four, counting one made and one leaving in the
+current cycle. A completion can therefore be made in every cycle while
+``cpl_ready`` stays high. ``cpl_ready`` comes from a top register and reaches
+the freeze through the queue's pop.
+
 A completion's count of writes ahead of it trails ``hw_ready`` by one cycle,
-which keeps ``hw_ready`` off its path and only delays the release. The top
-holds up to four completions of each slice and releases one two cycles after
-its last write at the earliest. Its completion merge serves round robin the
-slices whose head completion no longer waits. Raw ``hw_ready`` and
-``cpl_ready`` at the top each drive only the hold enable of their output
-register, the valid bit of its skid and one departure register.
+which keeps ``hw_ready`` off its path and only delays the release. A slice
+presents a completion three cycles after the last write of its packets was
+handed over at the earliest, so the top leaves the writes taken in the
+completion's own cycle and the two before it out of its tag. The tag then
+counts only writes that may be the completion's own, and the top's four
+entries for each slice take one completion per cycle. The top releases a
+completion two cycles after its last write at the earliest. Its completion
+merge serves round robin the slices whose head completion no longer waits. Raw
+``hw_ready`` and ``cpl_ready`` at the top each drive only the hold enable of
+their output register, the valid bit of its skid and one departure register.
 
 While the slice is frozen no macro read is launched and each row write is
 issued once, so the read data held at the macro outputs stays valid.
@@ -480,15 +502,17 @@ While ``rst_n`` is low all ``clk`` state returns to reset. Packets, host
 writes and completions in flight are lost, and ``hw_valid`` and ``cpl_valid``
 fall even if a transfer was waiting. After the release the page banks and
 the slices sweep their macros. A slice's first ``in_ready`` = 1 marks the end
-of its sweep, about 130 cycles after its ``rst_n`` rises, and the top takes it
-as such. The 256-row bank sweep is the longer one and decides when
+of its sweep, 130 cycles after its ``rst_n`` rises, and the top takes it as
+such. The 256-row bank sweep is the longer one and decides when
 ``in_ready`` and ``desc_ready`` rise. The cycle counts at the ports are given
 in the Interface document, section 10.
 
 An APB access to core state during the reset or the sweep ends with
 ``apb_slverr``, as does an access that was waiting for the core when the reset
-began. ID and STATUS answer normally, and STATUS shows when the core is ready
-again. The ``pclk`` registers keep their state.
+began, except that an access whose answer left the core before the reset may
+still end normally, within four ``pclk`` cycles of the fall. ID and STATUS
+answer normally, and STATUS shows when the core is ready again. The ``pclk``
+registers keep their state.
 
 6.4 APB reset alone
 -------------------
@@ -497,9 +521,15 @@ While ``presetn`` is low the ``pclk`` state returns to reset and ``apb_ready``
 is 0, so no access is taken. The bridge is cleared
 in both domains. Core state is untouched and traffic goes on. The core half
 of the bridge carries commands 0 to 5 to the slices and command 6 reads
-INGRESS_DROPS. If any command was outstanding, its effect on the core stands,
-its response is discarded when it returns, and no new command starts before
-then. The next access to core state therefore waits for that response.
+INGRESS_DROPS. If any command was outstanding, its effect on the core stands.
+A command whose setup phase was sampled before ``presetn`` fell takes effect.
+One whose setup phase falls in the first three ``pclk`` cycles with
+``presetn`` low may or may not take effect, but never in part. The same is
+true of a command that was still waiting behind one left outstanding by an
+earlier APB reset, even if its setup phase came before the fall. The response
+of a command outstanding at the reset is discarded when it returns, and no new
+command starts before then. The next access to core state therefore waits for
+that response.
 
 6.5 Minimum reset length
 ------------------------
