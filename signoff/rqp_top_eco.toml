@@ -7,7 +7,7 @@ synth = "build/rqp_top/synth/synth.v"
 def   = "build/rqp_top/eco/final.def"
 gds   = "build/rqp_top/eco/final.gds"
 
-# The ECO starts from the routed top of release 1.0, which make rebuilds
+# The ECO starts from the routed top, which make rebuilds
 # from the same scripts. The logic rule itself allows the ECO's changes
 # (resized cells and new buffers), so no cell needs an exception.
 [frozen]
