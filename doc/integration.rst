@@ -13,32 +13,41 @@ slice, and is the block that the chip places. Its ports and registers are
 given in the Interface document, and its function in the Block Specification.
 
 Each figure names the run that made it, whose record is ``runs/NAME.rst``.
-The design as handed over is release 1.3.1, built from one commit, 6984207
-(release-1.3.1). It is release 1.3's design, RTL and slice, with the top's
-clock tree balanced on the delays that its routed wires will have
-(clock-top-1). Sections 3, 6.2, 6.3, 7.5 and 7.6 give release 1.3.1's
-figures. Sections 1, 2, 4, 5.1 and 6.1 hold figures that did not change,
-from the runs that they name: the floorplan, pins, straps and feed points
-are those of signoff-3, and the slice is byte for byte that of release-1.3.
-Sections 5.2, 7.1 to 7.4 and 8 give the figures of earlier runs, which were
-not read again on release 1.3.1. Figures were read from the build of the run
-named, in the reports of the sign-off command, the outputs of the project's
-own checks (``check-*``), the layout logs and the hand-off views. Figures of
-signoff-2 are left only in section 7.2, because they time the slice built on
-its first budgets, before the rebudget. Figures marked (est.) are estimates,
-as are all power and IR-drop figures and every slack on a path into or out
-of a register file or page SRAM (section 8.2). The top is not signed off
-only on the sign-off command's drc of the register files inside the slices
-(section 8.3).
+The design as handed over is release 1.4, built from one commit, 2081a42
+(release-1.4). Its RTL differs from release 1.3.1's in three places, which
+the Block Specification, section 4.4, states. A configuration slot waits for
+the beats that the ingress held when the access reached the core
+(``rqp_dispatch`` and ``rqp_ingress``). A slice's completion queue freezes
+on the count that it will hold in the next cycle (``rqp_cpl``). The tag of a
+completion at the top leaves out the writes handed over in its own cycle and
+the two before (``rqp_merge``). Why they changed is recorded in
+completion-1. Both levels were laid out again by the unchanged flow, so the
+slice is no longer release 1.3's byte for byte. Sections 3, 5.2, 6.2, 6.3,
+7.1, 7.5, 7.6 and 8.1 to 8.3 give release 1.4's figures, as do the top's
+chains in section 5.1. Sections 1, 2, 4, 6.1 and 7.4 hold figures that did
+not change, from the runs that they name: the floorplan, pins, straps and
+feed points are those of signoff-3. Sections 7.2 and 7.3 and the busy
+window of section 6.3 give the figures of earlier runs, which were not read
+again on release 1.4. Figures were read from the build of the run named, in
+the reports of the sign-off command, the outputs of the project's own checks
+(``check-*``), the layout logs and the hand-off views. Figures of signoff-2
+are left only in section 7.2, because they time the slice built on its first
+budgets, before the rebudget. Figures marked (est.) are estimates, as are
+all power and IR-drop figures and every slack on a path into or out of a
+register file or page SRAM (section 8.2). The top is not signed off only on
+the sign-off command's drc of the register files inside the slices (section
+8.3).
 
-Release 1.3.1 changes no port, pin position, outline, layer or constraint
-of either level, and the hand-off set holds the same files. Inside the top,
-the tree step and global route now estimate clock wire by the kit's
-extraction rules, and each page SRAM's clock gate and the buffer behind it
-are sized by the worse corner. The top's registers and page SRAM clock pins
-now spread over 20.0 ps at SS and 20.9 ps at FF (35.9 and 30.5 ps in
-release 1.3), and the slices' registers are clocked 12.3 to 16.4 ps after the
-top's mean at SS (section 3). The top's timing views carry the new tree.
+Release 1.4 changes no port, pin position, outline, layer, constraint,
+budget, margin or uncertainty of either level, and the hand-off set holds
+the same files. The slice meets setup by +63.5 ps at SS and hold by +9.0 ps
+at FF on sign-off parasitics, and the ECO'd top by +40.5 and +9.1 ps (in
+release 1.3.1 the slice by +54.7 and +10.0 ps, the top by +24.7 and
++8.8 ps). The top's registers
+and page SRAM clock pins spread over 20.4 ps at SS and 23.1 ps at FF (20.0
+and 20.9 ps in release 1.3.1), and the slices' registers are clocked 12.1
+to 20.7 ps after the top's mean at SS (section 3). The views of both levels
+carry the new layouts.
 
 1 Hand-off set
 ==============
@@ -178,12 +187,12 @@ the supply is to be connected at the M9 straps only (signoff-3).
 ========
 
 ``clk`` enters the top's west edge at y = 134.51 um on M4 and the slice's
-south edge at x = 81.37 um on M3 (signoff-3 layout). It runs at 1.0 ns in the
-functional mode and 10 ns in shift mode. ``pclk`` enters the top's west edge
-at y = 176.78 um on M6, runs at 10 ns asynchronous to ``clk``, and clocks only
-the APB slave and the APB half of the bridge, through a tree of 6 buffers over
-90 flops at the west end (signoff-3). Both clocks carry 30 ps of setup and
-8 ps of hold uncertainty.
+south edge at x = 81.37 um on M3 (signoff-3 layout). It runs at 1.0 ns in
+the functional mode and 10 ns in shift mode. ``pclk`` enters the top's west
+edge at y = 176.78 um on M6, runs at 10 ns asynchronous to ``clk``, and
+clocks only the APB slave and the APB half of the bridge, through a root
+buffer and 6 leaf buffers over 90 flops at the west end (release-1.4). Both
+clocks carry 30 ps of setup and 8 ps of hold uncertainty.
 
 Every macro is clocked through a clock gate of its own, inside its wrapper.
 In each slice, 12 gates drive the ``rclk`` and ``wclk`` pins of the six
@@ -198,96 +207,99 @@ would clock the macro after the registers. The tree step therefore tries
 every gate on its leaf and, when it lands more than 5 ps late, one level
 nearer the root, at its own size and six ICG sizes, and keeps the place and
 size that bring the macro clock nearest the registers' mean
-(``flow/macro_gates.tcl``). The slice judges at SS. At the top the buffer
+(``flow/macro_gates.tcl``). The slice judges at SS. At the top a buffer
 that the tree puts between gate and page SRAM is sized too, and both are
 judged at the worse of SS and FF, since gates balanced at SS alone came
 about 10 ps early at FF (clock-top-1). The macro clocks after that step are
 given below in ps from the mean arrival at the level's registers, on the
-placement estimate, the slice's from release-1.3 and the top's from
-release-1.3.1 (tree step logs). Every gate stayed on its leaf.
+placement estimate (release-1.4, tree step logs). Every gate stayed on its
+leaf but that of ``u_page1``, which moved one level nearer the root. The
+top's tree put no buffer behind its gates, and each gate of the slice drives
+its register file through a BUFx12.
 
 =============================  =====  ===================================  ============  ============
 Macros                         Gates  Gate cells                           SS            FF
 =============================  =====  ===================================  ============  ============
-Register files, each slice     12     ICGx1, and ICGx2 at ``u_record1``    -1.0 to +1.7  -3.9 to +1.3
-Page SRAMs, top                4      ICGx2 and ICGx4, BUFx4 or BUFx8      +0.2 to +5.6  -5.4 to 0.0
+Register files, each slice     12     ICGx1 to ICGx4, each with a BUFx12   -1.0 to +2.6  -2.6 to +1.3
+Page SRAMs, top                4      ICGx8DC, and ICGx3 at ``u_page1``    -5.6 to +3.1  -2.0 to +2.0
 =============================  =====  ===================================  ============  ============
 
-On the sign-off parasitics of the routed top, the page SRAMs' clocks lie
-+2.3 to +3.7 ps from the top's mean at SS and -8.2 to +2.4 ps at FF
-(release-1.3.1). Left where the tree builder put them, the slice's gates
-clocked the register files 12 to 18 ps after the registers, and the slice's
-tree builder, asked for 25 ps, spread the registers over 20.8 ps
-(gate-place-1). It is now asked for 15 ps, under the slice's 25 ps bound.
+On the sign-off parasitics of the ECO'd top, the page SRAMs' clocks lie -2.1
+to +0.7 ps from the top's mean at SS and -3.1 to +3.1 ps at FF (release-1.4,
+``runs/release-1.4/clock_read.txt``). Left where the tree builder put them, the
+slice's gates clocked the register files 12 to 18 ps after the registers,
+and the slice's tree builder, asked for 25 ps, spread the registers over
+20.8 ps (gate-place-1). It is now asked for 15 ps, under the slice's 25 ps
+bound.
 
 The top's tree step and global route estimate clock wire by the kit's
-extraction rules (``set_extraction_rules_file`` before the tree is built
-and before global route), so the tree is balanced on the delays that its
-routed wires will have: the tree step read 18.4 ps of skew at SS and the
-routed top 20.0 ps on sign-off parasitics (release-1.3.1). Release 1.3 had
-estimated by the wire values alone, which price clock wire at M5's
-resistance where the trunks run on M6 and M7 and the leaf nets on M2 to M4,
-and routing then moved its branches by 2.6 to 31.0 ps (clock-top-1).
+extraction rules (``set_extraction_rules_file`` before the tree is built and
+before global route), so the tree is balanced on the delays that its routed
+wires will have: the tree step read 24.6 ps of skew at SS, where the wire
+values alone read 34.0 ps, and the routed top 20.4 ps on sign-off parasitics
+(release-1.4). Release 1.3 had estimated by the wire values alone, which
+price clock wire at M5's resistance where the trunks run on M6 and M7 and
+the leaf nets on M2 to M4, and routing then moved its branches by 2.6 to
+31.0 ps (clock-top-1).
 
 The arrival of ``clk`` at the registers of each level, from that level's
-clock pin, is given below in ps, the slice's from release-1.3 (whose slice
-this is) and the top's from release-1.3.1. ``check-clock`` counts the
+clock pin, is given below in ps (release-1.4). The Block Specification,
+section 9, gives the design of both trees and their latency and spread. ``check-clock`` counts the
 ``clk`` pins of all registers and macros of the level, the slice's on the
 flow's extraction and the top's on the sign-off parasitics. The sign-off
 mean is that over the port registers, to which the port delays are referred.
 The view figure is the clock-tree-path arc of the hand-off Liberty view at
 20 ps of input slew, rise, least to most. ``pclk`` arrives at its port
-registers 73.1 ps after its pin at SS, 52.6 ps at TT and 41.3 ps at FF
-(release-1.3.1).
+registers 74.7 ps after its pin at SS, 53.7 ps at TT and 42.2 ps at FF
+(release-1.4).
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice SS     Slice FF     Top SS       Top FF
 =====================================  ===========  ===========  ===========  ===========
-Mean, ``check-clock``                  245.8        140.6        411.1        247.5
-Earliest to latest, ``check-clock``    239.9-252.8  134.3-148.1  400.9-420.9  237.5-258.4
-Skew (flow bound 25)                   12.9         13.9         20.0         20.9
-Mean at the port registers, sign-off   226.4        130.4        385.3        232.4
-Clock-tree path of the timing view     200.2-223.3  118.3-136.3  364.3-395.9  220.5-247.9
+Mean, ``check-clock``                  246.3        141.2        430.2        255.3
+Earliest to latest, ``check-clock``    240.2-254.9  135.1-147.2  421.4-441.9  247.4-270.5
+Skew (flow bound 25)                   14.7         12.0         20.4         23.1
+Mean at the port registers, sign-off   227.2        131.1        402.9        239.6
+Clock-tree path of the timing view     199.6-225.7  117.9-135.5  385.4-425.5  229.3-262.6
 =====================================  ===========  ===========  ===========  ===========
 
-Release 1.3 read a top mean of 421.0 and 251.2 ps with 35.9 and 30.5 ps of
-skew and a port-register mean of 394.4 and 235.8 ps, and a view path of
-376.9-422.3 and 221.3-257.1 ps (release-1.3). Release 1.2 read 441.7 and
-263.7 ps with 24.5 and 18.4 ps (release-1.2). The earliest of the top's
-registers are now ``u_merge`` lane heads at SS and ``u_merge.held``
-registers at FF, and the latest ``u_ingress.head_side`` registers at SS and
-``u_dispatch.spine_side`` registers at FF, 9.8 and 10.9 ps after the mean
-(release-1.3.1). Sign-off's clock check, which bounds only the port
-registers, reads 19.7 ps of skew (33.4 ps in release 1.3).
+Release 1.3.1 read a slice mean of 245.8 and 140.6 ps with 12.9 and
+13.9 ps of skew, a top mean of 411.1 and 247.5 ps with 20.0 and 20.9 ps, a
+top port-register mean of 385.3 and 232.4 ps, and a top view path of
+364.3-395.9 and 220.5-247.9 ps (release-1.3.1). The earliest of the top's
+registers are now ``u_merge`` east skid registers at both corners, and the
+latest ``u_merge.recent[0][0]`` at SS and ``u_page_table.entry_row[3]``
+registers at FF, 11.7 and 15.2 ps after the mean (release-1.4). Sign-off's
+clock check, which bounds only the port registers, reads 23.6 ps of skew
+(19.7 ps in release 1.3.1).
 
-The worst clock slew at a register pin is 26.4 ps in the slice and 40.8 ps
-at the top, at TT against a limit of 60 ps (release-1.3 and release-1.3.1;
-38.3 ps at the top in release 1.3). The port registers of ``clk`` lie
-within 6.6 ps of their mean in the slice and 10.8 ps at the top, against a
-limit of 50 ps (release-1.3, release-1.3.1).
+The worst clock slew at a register pin is 27.8 ps in the slice and 42.4 ps
+at the top, at TT against a limit of 60 ps (release-1.4; 26.4 and 40.8 ps
+in release 1.3.1). The port registers of ``clk`` lie within 6.0 ps of their
+mean in the slice and 8.2 ps at the top, against a limit of 50 ps
+(release-1.4).
 
 The top's tree takes each slice clock pin as a sink whose insertion delay is
 the clock-tree path of the slice's budget models, the slice reference
-register's mean of early and late arrival (205.78 ps at SS, 122.23 ps at
-FF). Before routing it places the pins 216.9 to 219.8 ps ahead of the top's
-mean register arrival at SS and 123.9 to 126.7 ps ahead at FF (clock tree
-stage, release-1.3.1). The routed result is given below in ps
-(release-1.3.1, ``check-clock``), with the pin arrival derived as the
-slice's register arrival less its mean above. ``check-clock`` holds the
-mean late arrival over all the slice's registers (245.8 ps at SS), which
-lies about 40 ps after the reference register's mean, so a tree that meets
-the models puts the slices' registers some 12 to 16 ps after the top's mean
-at SS; the bound is 25 ps. In release 1.3 they lay +13.9 to +24.0 ps from
-it at SS and +4.1 to +15.5 ps at FF, the east pair about 10 ps after the
-west pair.
+register's mean of early and late arrival (206.81 ps at SS, 122.96 ps at
+FF). Before routing it places the pins 215.3 to 220.3 ps ahead of the top's
+mean register arrival at SS and 121.1 to 124.1 ps ahead at FF (clock tree
+stage, release-1.4). The routed result is given below in ps (release-1.4,
+``check-clock``), with the pin arrival derived as the slice's register
+arrival less its mean above. ``check-clock`` holds the mean late arrival
+over all the slice's registers (246.3 ps at SS), which lies about 40 ps
+after the reference register's mean, so a tree that meets the models puts
+the slices' registers after the top's mean; the bound is 25 ps. In
+release 1.3.1 they lay +12.3 to +16.4 ps from it at SS and +8.0 to +10.0 ps
+at FF.
 
 ============  =======  =======  =========================  =========================
 Instance      Pin SS   Pin FF   Registers from mean, SS    Registers from mean, FF
 ============  =======  =======  =========================  =========================
-``u_slice0``  181.7    116.9    +16.4                      +10.0
-``u_slice1``  179.6    115.3    +14.3                      +8.4
-``u_slice2``  180.5    115.9    +15.1                      +9.0
-``u_slice3``  177.6    114.9    +12.3                      +8.0
+``u_slice0``  204.6    131.0    +20.7                      +16.9
+``u_slice1``  196.1    124.9    +12.2                      +10.8
+``u_slice2``  196.0    122.0    +12.1                      +7.9
+``u_slice3``  198.3    125.1    +14.3                      +10.9
 ============  =======  =======  =========================  =========================
 
 4 Resets
@@ -344,16 +356,16 @@ Block Specification, section 6.3, and the top counts it only once that
 ----------
 
 The top has twelve chains, eight of which run through the slices. The chains
-of the routed netlists are listed below (signoff-3, ``check-scan-top``). An
+of the routed netlists are listed below (release-1.4, ``check-scan-top``). An
 inverting chain delivers each bit at ``scan_out`` inverted.
 
 =========================  ====================================  =====  ===========  =========
 ``scan_in``, ``scan_out``  Chain                                 Flops  Shift clock  Inverting
 =========================  ====================================  =====  ===========  =========
 [2k] and [2k+1], k = 0..3  chains 0 and 1 of ``u_slice`` k       4,259  ``clk``      yes
-[8]                        top chain 8                           3,386  ``clk``      no
-[9]                        top chain 9                           3,386  ``clk``      no
-[10]                       top chain 10                          3,385  ``clk``      yes
+[8]                        top chain 8                           3,390  ``clk``      no
+[9]                        top chain 9                           3,390  ``clk``      no
+[10]                       top chain 10                          3,388  ``clk``      no
 [11]                       top chain 11                          90     ``pclk``     no
 =========================  ====================================  =====  ===========  =========
 
@@ -362,47 +374,45 @@ At the slice level the same two chains run from ``scan_in[1:0]`` to
 and none ends on the first stage of a synchronizer. The longest needs 4,259
 shift cycles, 42.6 us at the 10 ns shift clock. In shift mode ``scan_en`` is
 1, which also opens the clock gates, and every port takes 40% of the shift
-period outside the top. The flush of signoff-3 drove ``clk`` and ``pclk``
+period outside the top. The flush of release-1.4 drove ``clk`` and ``pclk``
 from one tester clock at 10 ns, with both resets low. It shifted 8,582 cycles
 through all twelve chains and found no wrong or unknown bit
-(``check-scan-top``), as did the slice's flush (``check-scan-slice``). The
-flush of release-1.2 on the rebuilt top found the same twelve chains and no
-wrong or unknown bit.
+(``check-scan-top``), as did the slice's flush (``check-scan-slice``).
 
 5.2 Scan-enable arrival
 -----------------------
 
 Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift
-mode, so it times no edge of ``scan_en``. The layout flow times its edges only
-at 1 GHz, which they miss by design (-123.8 ps of setup with ``scan_en`` free,
-clock tree stage, signoff-3). At the top, ``scan_en`` drives a tree of 16
-levels of nets with 599 buffers and inverters (placement, release-1.3; 20
-levels in release 1.2) to the top's scan flops and clock gates, among them
-the page SRAMs' gates, and to the four slices' ``scan_en`` pins. Each slice
-has a further tree behind its pin, which the setup arc of ``scan_en`` in the
-slice views carries.
+mode, so it times no edge of ``scan_en``. The layout flow times its edges
+only at 1 GHz, which they miss by design (-504.8 ps of setup with
+``scan_en`` free, clock tree stage, release-1.4). At the top, ``scan_en``
+drives a tree of 18 levels of nets with 621 buffers and inverters
+(placement, release-1.4; 16 levels and 599 cells in release 1.3) to the
+top's scan flops and clock gates, among them the page SRAMs' gates, and to
+the four slices' ``scan_en`` pins. Each slice has a further tree behind its
+pin, which the setup arc of ``scan_en`` in the slice views carries.
 
 The arrival at each scan-enable pin was measured in flat timing of the
 routed design at SS with ``scan_en`` free (the ``enable`` run of ``make
 flat-top``), as the delay after the ``scan_en`` port. Shift mode leaves
 5,970 ps for it, the 10 ns period less the top's 4 ns scan port budget and
 the 30 ps setup uncertainty. The figures of the ECO'd top are given below
-(release-1.3, ``flat_enable_slow.log``). Release 1.2's top read at most
-870.0 ps, with 10,275 pins at the top and 8,540 in each slice
-(release-1.2).
+(release-1.4, ``flat_enable_slow.log``). Release 1.3's top read at most
+813.9 ps at the top and 558.6 ps in a slice, with 10,279 pins at the top
+(release-1.3).
 
 =================  =================  ======================  ==============
 Part               Scan-enable pins   Latest after the port   Margin
 =================  =================  ======================  ==============
-Top                10,279             813.9 ps                5,156 ps
-``u_slice0``       8,552              450.3 ps                5,520 ps
-``u_slice1``       8,552              555.1 ps                5,415 ps
-``u_slice2``       8,552              439.6 ps                5,530 ps
-``u_slice3``       8,552              558.6 ps                5,411 ps
+Top                10,290             954.5 ps                5,016 ps
+``u_slice0``       8,552              578.5 ps                5,392 ps
+``u_slice1``       8,552              547.7 ps                5,422 ps
+``u_slice2``       8,552              581.3 ps                5,389 ps
+``u_slice3``       8,552              548.6 ps                5,421 ps
 =================  =================  ======================  ==============
 
-The top's latest pin is ``u_merge.gen_lane[22].u_lane.out_skid[2]``'s SE
-pin, and each slice's latest is ``u_cpl.p7_rows[54]``'s. The four page SRAM
+The top's latest pin is ``u_merge.gen_lane[19].u_lane.east_head[0]``'s SE
+pin, and each slice's latest is ``u_in.p3_beat[215]``'s. The four page SRAM
 gates add 4 pins at the top and the register file gates 12 in each slice.
 
 The pins are the SE pins of every scan flop and clock gate. The hold side of
@@ -441,35 +451,36 @@ top's M9 straps alone. In the south slices the VSS crossings fall within
 
 The specification's 3% of static drop per rail is shared between the levels,
 because their drops add: 0.5% to the slice and 2.5% to the top. The drops at
-the workload's activity are given below (the slice's from release-1.3,
-whose slice this is, and the top's from the ECO'd top of release-1.3.1;
-est.). The sum is that of ``check-ir-sum``, which adds the worst
+the workload's activity are given below (release-1.4, the top's from the
+ECO'd top; est.). The sum is that of ``check-ir-sum``, which adds the worst
 drop of each level wherever it lies.
 
 =====  ======  ======  ======  ======================================
 Rail   Slice   Top     Sum     Worst place in the slice (um)
 =====  ======  ======  ======  ======================================
-VDD    0.22%   1.55%   1.77%   (47.36, 71.01), ``clkbuf_leaf_7__08903_``
-VSS    0.23%   1.25%   1.49%   (47.36, 70.74), same cell
+VDD    0.231%  1.465%  1.696%  (79.87, 73.71), ``clkbuf_leaf_20__08903_``
+VSS    0.212%  1.216%  1.427%  (73.87, 47.52), ``clkbuf_leaf_10__08903_``
 Limit  0.5%    2.5%    3%
 =====  ======  ======  ======  ======================================
 
-Release 1.3 read 1.58% and 1.29% at the top and a sum of 1.80% and 1.53%.
-Release 1.2 read 0.46% and 0.42% in the slice, 1.97% and 2.22% at the top
-and a sum of 2.43% and 2.64%, on VDD and VSS. Its worst places at the top
-were ``u_page1`` at (146.8, 134.0) um on VDD and ``u_slice3`` at (241.8,
-39.0) um on VSS. The slice's worst places are clock buffers at the north
-end of a register file's pin channel. An M6 strap pair along the slice's
-north core edge took that drop from 0.60% to 0.46% (rebudget-1), and with
-the macro clocks gated it is about half that (release-1.3).
+Release 1.3.1 read 0.221% and 0.234% in the slice, 1.552% and 1.251% at the
+top and a sum of 1.774% and 1.485%, on VDD and VSS. Release 1.2 read 0.46%
+and 0.42% in the slice, 1.97% and 2.22% at the top and a sum of 2.43% and
+2.64%, on VDD and VSS. Its worst places at the top were ``u_page1`` at
+(146.8, 134.0) um on VDD and ``u_slice3`` at (241.8, 39.0) um on VSS. The
+slice's worst places are leaf clock buffers in the pin channel between
+``u_state0`` and ``u_state1``, near its north end on VDD and near its south
+end on VSS. An M6 strap pair along the slice's north core edge took that
+drop from 0.60% to 0.46% (rebudget-1), and with the macro clocks gated it is
+about half that (release-1.3).
 
 6.3 Macro power
 ---------------
 
 The power assumed for each macro is given below. The specification takes 3 mW
 for each register file and 5 mW for each page SRAM, and sign-off adds these
-figures to each macro's Liberty power at the workload (release-1.3 and
-release-1.3.1, est.).
+figures to each macro's Liberty power at the workload (release-1.4, est.,
+``runs/release-1.4/power_slice.txt`` and ``runs/release-1.4/power_top.txt``).
 With its clock gated, a macro's Liberty power is its leakage and the edges of
 the cycles in which its port works.
 
@@ -477,25 +488,27 @@ the cycles in which its port works.
 Macro                   Count        Specification  Liberty, workload  Sign-off total
 ======================  ===========  =============  =================  ==============
 ``fakeregfile_128x64``  6 a slice    3 mW           0.3 mW             3.3 mW
-``fakeram_256x128``     4            5 mW           0.36 mW            5.4 mW
-``rqp_slice``           4            40 mW          n/a                22.9 mW
+``fakeram_256x128``     4            5 mW           0.35 mW            5.35 mW
+``rqp_slice``           4            40 mW          n/a                22.7 mW
 ======================  ===========  =============  =================  ==============
 
-The slice draws 22.9 mW at TT, 19.8 mW of it in its register files, and the
-register files' clock pins take 1.0 mW of that (release-1.3, est.). In
+The slice draws 22.7 mW at TT, 19.6 mW of it in its register files, and the
+register files' clock pins take 0.9 mW of that (release-1.4, est.). In
 release 1.2 the slice drew 54.3 mW, of which the register files took 51.1 mW
 and their free-running clock pins 32.3 mW (power-1). The spine, the ECO'd
-top without its slices, draws 43.1 mW, 5.64 mW of it in its clock tree and
-0.88 mW in the page SRAMs' clock pins (release-1.3.1), against 43.3, 5.45
-and 0.88 mW in release 1.3 and 52.8, 5.31 and 10.76 mW in release 1.2. The
-top with each slice counted at its own figure draws 134.7 mW (134.9 mW in
-release 1.3, 270.0 mW in release 1.2). Of the spine's figure, about 4.4 mW
-are the clock pins of 3,634 ``u_merge`` registers behind seven clock gates
-that the workload never closes (release-1.3.1, section 8; est.). Over the window of full-rate traffic of power-1
-(``signoff/rqp_slice_busy.toml``) the slice draws 52.9 mW, against 68.7 mW
-in release 1.2. The 12 macro gates of a slice draw 5 uW and the 4 of the
-top 9 uW. The sign-off totals of the macros now lie within 0.4 mW of the
-specification's figures.
+top without its slices, draws 42.2 mW, 5.32 mW of it in its clock tree and
+0.85 mW in the page SRAMs' clock pins (release-1.4), against 43.1, 5.64 and
+0.88 mW in release 1.3.1 and 52.8, 5.31 and 10.76 mW in release 1.2. The top
+with each slice counted at its own figure draws 132.9 mW (134.7 mW in
+release 1.3.1, 270.0 mW in release 1.2). Of the spine's figure, about 4.4 mW
+are the clock pins of 3,642 ``u_merge`` registers behind seven clock gates
+that the workload never closes (release-1.4; cause in release-1.3.1, section
+8; est.). Over the window of full-rate traffic of power-1
+(``signoff/rqp_slice_busy.toml``) the slice of release 1.3 drew 52.9 mW,
+against 68.7 mW in release 1.2 (release-1.3). That window was not run on the
+slice of release 1.4. The 12 macro gates of a slice draw 5 uW and the 4 of
+the top 8 uW (release-1.4). The sign-off totals of the macros now lie within
+0.4 mW of the specification's figures.
 
 7 Constraints
 =============
@@ -522,10 +535,12 @@ Scan, ``pclk``    ``scan_in[11]``, ``scan_out[11]``   pclk   4 ns       4 ns
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The delays
 are referred to the mean clock arrival at the port registers, through a
-reference pin near that mean in the hand-off SDC. The ports meet input setup
-by +86.3 ps at SS (``desc_valid``), output setup by +152.7 ps, input hold by
-+8.3 ps at FF (``desc_data[10]``) and output hold by +50.6 ps, with 7.5 ps
-of clock skew over the 2,158 port registers against 50 ps (signoff-3).
+reference pin near that mean in the hand-off SDC. On sign-off parasitics
+the ports meet input setup by +41.7 ps at SS (``desc_valid``), output setup
+by +97.4 ps (``scan_out[9]``), input hold by +9.6 ps at FF
+(``desc_data[63]``) and output hold by +54.9 ps (``hw_data[493]``), and the
+2,160 port registers of ``clk`` lie within 8.2 ps of their mean against
+50 ps (release-1.4).
 
 7.2 Slice first budgets
 -----------------------
@@ -637,9 +652,10 @@ The top's flow times the slice pins through budget timing models of the
 slice in place of its timing view, one corner a session, in every step that
 repairs timing: placement, the tree step, global routes and extracted wires
 (Block Specification, section 10.4). ``flow/slice_reference.tcl`` gives the
-slice's mean register clock arrival without the driving cell, 191.00 ps at
-SS and 112.47 ps at FF, and the delay of each output buffer with no load
-outside. ``flow/slice_budget.py --model`` then writes the models
+slice's mean register clock arrival without the driving cell, 206.81 ps at
+SS and 122.96 ps at FF (release-1.4, ``slice_reference_*.log``), and the
+delay of each output buffer with no load outside.
+``flow/slice_budget.py --model`` then writes the models
 (``build/rqp_top/budget/rqp_slice_budget_CORNER.lib``) from the slice's
 views and the budget table. The derates stay off the models' arcs
 (``flow/top/slice_models.tcl``), since the budgets are exact figures. The
@@ -652,26 +668,27 @@ flow's 10 ps by sizing and buffering, locks every cell that keeps its master
 while the new and resized cells are legalised, routes the changed nets
 again, places fill and writes a new GDS. On the top of release 1.1, which
 was routed against the slice's view, it resized 28 cells and added 39 hold
-buffers (eco-1). On the top of release 1.3.1 it resized one cell for its
-10 ps setup margin and added none (release-1.3.1).
+buffers (eco-1). On the top of release 1.4 it started with every end met on
+the flow's extraction, resized seven cells toward its 10 ps setup margin,
+which it left at +9.0 ps, and added none (release-1.4).
 ``signoff/rqp_top_eco.toml`` signs the result off with the top's limits and
 a ``[frozen]`` table that keeps the logic, pins and outline of the routed
-top. Flat timing of the ECO'd top of release 1.3.1 on sign-off parasitics
-is given below in ps (release-1.3.1, ``check-flat-timing``, functional
-mode). The top's own paths read +23.3 ps of setup and +8.8 ps of hold.
+top. Flat timing of the ECO'd top of release 1.4 on sign-off parasitics is
+given below in ps (release-1.4, ``check-flat-timing``, functional mode).
+The top's own paths read +39.3 ps of setup and +9.1 ps of hold.
 
 =======================  ============  ============  ============  ============
 Paths                    ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =======================  ============  ============  ============  ============
-Setup across its pins    176.0         144.9         156.7         124.6
-Setup inside             73.2          73.2          73.2          73.2
-Hold across its pins     44.2          40.2          42.6          38.6
-Hold inside              10.1          10.1          10.1          10.1
+Setup across its pins    107.8         100.8         117.4         124.3
+Setup inside             72.4          72.4          72.4          72.4
+Hold across its pins     41.1          41.8          35.0          41.8
+Hold inside              8.9           8.9           9.0           8.9
 =======================  ============  ============  ============  ============
 
-The top of release 1.2 (top-route-4) read 100.5 to 164.9 ps of setup and
-32.3 to 39.0 ps of hold across the pins, and 24.7 and 13.8 ps inside, with
-the slice of that release.
+The ECO'd top of release 1.3.1 read 124.6 to 176.0 ps of setup and 38.6 to
+44.2 ps of hold across the pins, and 73.2 and 10.1 ps inside, with the
+slice of that release (release-1.3.1).
 
 A derivative top keeps both: its flow reads the budget models through
 ``SLICE_SLOW_LIB`` and ``SLICE_FAST_LIB`` as the make rules give them, and it
@@ -685,42 +702,41 @@ view alone meets flat timing only with this slice.
 Both levels refer their port delays to one register of the clock, which
 ``at_mean_arrival`` of the sign-off command's SDC helper finds. It takes the
 rising-edge registers of the clock, without macros, clock gates and
-dividers, takes the clock arrival of each midway between early and late,
-and picks the register whose arrival lies nearest the mean at every corner
-loaded (the largest gap over the corners decides, ties by name). The
-delays count from that register's clock arrival, late for the maximum and
-early for the minimum delays. Sign-off loads one corner a session, so the
-register can differ by corner. The registers of ``clk`` and their arrivals
-are given below in ps, in the functional mode, as read on release 1.3.1
-(``runs/release-1.3.1/port_reference.tcl``): the register that the
-constraints as applied in the sign-off command's timing runs of each level
-name, and its arrivals in a separate timing session of each corner on that
-run's layout, parasitics and constraints. Their midpoints equal the
-reference figures of the sign-off command's own timing facts to 0.05 ps.
-The slice is release 1.3's.
+dividers, takes the clock arrival of each midway between early and late, and
+picks the register whose arrival lies nearest the mean at every corner
+loaded (the largest gap over the corners decides, ties by name). The delays
+count from that register's clock arrival, late for the maximum and early for
+the minimum delays. Sign-off loads one corner a session, so the register can
+differ by corner. The registers of ``clk`` and their arrivals are given
+below in ps, in the functional mode, as read on release 1.4 by
+``runs/release-1.3.1/port_reference.tcl``
+(``runs/release-1.4/port_reference.txt``): the register that the constraints
+as applied in the sign-off command's timing runs of each level name, and its
+arrivals in a separate timing session of each corner on that run's
+parasitics and constraints and the flow's routed database of the same
+layout. Their midpoints equal the reference figures of the sign-off
+command's own timing facts to 0.05 ps.
 
-===========  ======  ======================================================  ======  ======
-Level        Corner  Reference register                                      Late    Early
-===========  ======  ======================================================  ======  ======
-rqp_slice    SS      ``u_alloc.p5_sequence[0]``                              242.6   210.3
-rqp_slice    TT      ``u_realign.p6_below_headroom[24]``                     176.9   152.7
-rqp_slice    FF      ``u_in.p4_beat[233]``                                   139.6   121.3
-rqp_top      SS      ``u_ingress.skid_data[421]``                            411.4   359.3
-rqp_top      TT      ``u_page_table.entry_row[2][13]``                       305.7   270.3
-rqp_top      FF      ``u_merge.gen_lane[0].u_lane.west_skid[6]``             247.2   217.7
-===========  ======  ======================================================  ======  ======
+===========  ======  ==========================================================  ======  ======
+Level        Corner  Reference register                                          Late    Early
+===========  ======  ==========================================================  ======  ======
+rqp_slice    SS      ``u_skid.g_entry[2].line[79]``                              243.4   210.9
+rqp_slice    TT      ``u_skid.g_entry[0].line[380]``                             177.0   153.9
+rqp_slice    FF      ``u_in.p3_beat[466]``                                       140.2   122.0
+rqp_top      SS      ``u_merge.gen_lane[31].u_lane.lane_out[6]``                 429.8   376.0
+rqp_top      TT      ``u_merge.gen_lane[57].u_lane.out_skid[6]``                 318.7   279.2
+rqp_top      FF      ``u_merge.gen_hold[3].u_hold.gen_entry[0].fields[117]``     256.4   222.8
+===========  ======  ==========================================================  ======  ======
 
-``pclk``'s reference registers at the top are ``u_apb.request_wdata[10]``
-at SS (78.7 and 67.5 ps), ``u_bridge.request_toggle`` at TT (56.5 and 48.7)
-and ``u_apb.request_wdata[29]`` at FF (44.3 and 38.3). The ECO'd top of
-release 1.2 took ``u_dispatch.spine_data[508]`` at SS (441.1 and 386.3
-ps), ``u_merge.gen_lane[5].u_lane.west_skid[5]`` at TT (328.0 and 287.7)
-and ``u_merge.gen_lane[49].u_lane.out_skid[2]`` at FF (264.6 and 230.2);
-the slice of release 1.0 took ``u_skid.g_entry[2].line[49]`` at SS (227.4
-and 192.6 ps). The top's tree of release 1.3.1 is about 30 ps shorter at
-SS than release 1.2's, and the port delays of the top count from these
-earlier arrivals. The slice's figures count the constraints' driving cell
-on ``clk``. The hand-off SDCs were written in a session with the slow
+``pclk``'s reference registers at the top are ``u_apb.request_valid`` at
+SS (80.3 and 69.1 ps), ``u_apb.apb_rdata[2]`` at TT (57.7 and 49.8) and
+``u_apb.apb_rdata[29]`` at FF (45.2 and 39.2). In release-1.3.1 the top
+took ``u_ingress.skid_data[421]`` at SS (411.4 and 359.3 ps) and the slice
+``u_alloc.p5_sequence[0]`` (242.6 and 210.3 ps). The top's registers of
+release 1.4 are clocked about 19 ps later at SS than release 1.3.1's
+(section 3), and the port delays of the top count from these later
+arrivals. The slice's figures count the constraints' driving cell on
+``clk``. The hand-off SDCs were written in a session with the slow
 corner alone, on the flow's extraction, and name the register that it
 found, with no call of the helper. The slice's source constraints source
 the helper by its absolute path on the build machine, so the table above
@@ -732,14 +748,14 @@ stands in for it where the source form is read elsewhere.
 8.1 Corners and driving cell
 ----------------------------
 
-The Liberty views and parasitics come at the slow (SS), typical (TT) and fast
-(FF) corners, each Liberty view written in a session with that corner alone
-loaded. The GDS, abstract and netlist serve all corners, and the SDCs come by
-mode with the OCV and macro derates in them. The kit's extraction rules have
-one RC corner. The three SPEF files therefore carry the same parasitics, and
-sign-off reads 42.4 pF of wire capacitance in the slice and 184.5 pF in the
-top at each corner (signoff-3). Sign-off times both modes at SS, TT and FF
-with 5% OCV.
+The Liberty views and parasitics come at the slow (SS), typical (TT) and
+fast (FF) corners, each Liberty view written in a session with that corner
+alone loaded. The GDS, abstract and netlist serve all corners, and the SDCs
+come by mode with the OCV and macro derates in them. The kit's extraction
+rules have one RC corner. The three SPEF files therefore carry the same
+parasitics, and sign-off reads 42.2 pF of wire capacitance in the slice and
+180.0 pF in the ECO'd top at each corner (release-1.4). Sign-off times both
+modes at SS, TT and FF with 5% OCV.
 
 The Liberty views are written without the driving cell of the constraints,
 because the view writer counts the clock port's driving cell into every arc.
@@ -747,7 +763,7 @@ Each arc starts at the pin with the slew that the level above gives it.
 Without the driver the slice alone reads +4.4 ps of hold slack at FF at its
 inputs, against +11.8 ps with it (slice-route-1). The hand-off SDCs keep the
 driving cells. The top's sign-off sees the inside of a slice only through
-the view's minimum-period arc, +18.0 ps at SS (signoff-3), and flat timing
+the view's minimum-period arc, +63.7 ps at SS (release-1.4), and flat timing
 covers the rest (section 7.3).
 
 8.2 Typical-only macro views
@@ -765,51 +781,54 @@ estimates.
   the slices' ``in_page`` pins.
 * The slice view's arcs and minimum period where they pass the register
   files, and the register files' minimum period (+843 ps of slack,
-  signoff-3).
+  release-1.4).
 * All power and IR-drop figures of section 6.
 
 8.3 Open items
 --------------
 
-Release 1.3.1 is not signed off, on the sign-off command's drc alone. In
-release-1.3.1 the slice gave SIGNOFF PASS, also under the release bars. The
-routed top gave SIGNOFF OPEN, with 29 checks passed and drc open, and the
-ECO'd top SIGNOFF OPEN with 30; their runs under the release bars, which
-allow nothing open, are given in release-1.3.1. Every own check passes.
-The open items of ``signoff/pending`` are given below.
+Release 1.4 is not signed off, on the sign-off command's drc alone. In
+release-1.4 the slice gave SIGNOFF PASS, also under the release bars. The
+routed top gave SIGNOFF OPEN with 29 checks passed and drc open, and the
+ECO'd top SIGNOFF OPEN with 30. Under the release bars both tops gave
+SIGNOFF FAIL on the two drc rows alone. Every own check passes. The open
+items of ``signoff/pending`` are given below.
 
 =============================  ===============================================  ========================
 Item                           Figure and cause                                 Stand-in
 =============================  ===============================================  ========================
 ``rqp_top:drc:rule/M4.S.2``    58 markers within the slices' register files,    ``check-nested-drc``
                                whose LEF pins the deck draws at the slice but
-                               not at the top (release-1.3.1; 42 in
-                               release-1.0 to release-1.3)
-``rqp_top:drc:rule/M4.W.3``    2,608 markers, same cause (release-1.3.1;        ``check-nested-drc``
-                               2,582 before)
+                               not at the top (release-1.4 and release-1.3.1;
+                               42 in release-1.0 to release-1.3)
+``rqp_top:drc:rule/M4.W.3``    2,608 markers, same cause (release-1.4 and       ``check-nested-drc``
+                               release-1.3.1; 2,582 before)
 ``rqp_top_eco:drc:rule/...``   the same two rules with the same 58 and 2,608    ``check-nested-drc``
                                markers in the ECO'd top, which holds the same
-                               slice layout (release-1.3.1)
-``cells-kinds``                3,549 design repair buffers (945 in release      ``make
+                               slice layout (release-1.4)
+``cells-kinds``                2,848 design repair buffers (945 in release      ``make
                                1.1) and 682 input port buffers (656): they      report-cell-kinds``
                                rose in release 1.2 by cells that changed
-                               name, not count (top-route-4); the 317 added
-                               in release-1.3 and 192 more in release-1.3.1
-                               are slew repair buffers on the nets across a
-                               slice edge, where setup repair now buffers
-                               less (release-1.3.1)
+                               name, not count (top-route-4). Every design
+                               repair buffer is a slew repair buffer, and
+                               1,667 of them lie on the nets across a slice
+                               edge, where the setup repeaters number 3,300
+                               (release-1.4; 3,549 design repair buffers in
+                               release-1.3.1)
 =============================  ===============================================  ========================
 
 Outside that list, the enables of seven ``u_merge`` clock gates open
 whenever their stage can take a beat, not only when one arrives, so the
-workload, which never stalls the host port, never closes them: 3,634
+workload, which never stalls the host port, never closes them: 3,642
 registers run at the full clock rate, about 4.4 mW of clock pin power
-(release-1.3.1, section 8; est.). This is a matter of power alone; the RTL
-is frozen.
+(release-1.4, est.; the cause is traced in release-1.3.1, section 8). This
+is a matter of power alone, and release 1.4 left these enables as they
+were.
 
 ``check-nested-drc`` places each marker of the two rules within a register
-file, and fails on a marker placed in the spine, and passed on the ECO'd
-top of release-1.3.1. In signoff-3, release-1.0 and release-1.3.1 the deck
-ran on 179 of the top's 891 windows and 36 of the slice's 128, and a second
-draw of signoff-3 (``--seed 7``) on 179 other windows of the top showed the
-same two rules only. No tool outside the project read the hand-off views.
+file, and fails on a marker placed in the spine, and passed on the ECO'd top
+of release-1.4. In signoff-3, release-1.0, release-1.3.1 and release-1.4 the
+deck ran on 179 of the top's 891 windows and 36 of the slice's 128, and a
+second draw of signoff-3 (``--seed 7``) on 179 other windows of the top
+showed the same two rules only. No tool outside the project read the
+hand-off views.

@@ -679,8 +679,8 @@ straps at 45 um or less is required to meet the top's share of section 10.5.
 ============
 
 ``clk`` enters at the west end of the spine. Its tree is buffered from the
-pin to a root near the die centre (1.3 um east and 6.9 um south of it in
-release 1.3.1), and branches from there to the four slice clock pins in the
+pin to a root near the die centre (30.2 um west and 3.6 um north of it in
+release 1.4), and branches from there to the four slice clock pins in the
 middle of each control group and to the spine's registers. The slice clock
 pins are sinks that carry the slice's insertion delay from its budget model.
 Each page SRAM's clock pin is driven by its own clock gate (section 3),
@@ -696,15 +696,15 @@ the net one buffer nearer the root, at its own size and six ICG sizes, and
 the buffer that the tree puts between gate and page SRAM at eight buffer
 sizes. The place and sizes whose offset from the registers' mean is
 smallest at the worse of SS and FF are kept. The page SRAM gates of release
-1.3.1 are ICGx2 and ICGx4 cells with BUFx4 or BUFx8 behind them, +0.2 to
-+5.6 ps from the mean at SS and -5.4 to 0.0 ps at FF at the tree step
-(runs/release-1.3.1.rst).
+1.4 are ICGx8DC cells, and ICGx3 one level nearer the root for ``u_page1``,
+with no buffer behind them, -5.6 to +3.1 ps from the mean at SS and -2.0 to
++2.0 ps at FF at the tree step (runs/release-1.4.rst).
 
-The routed top of release 1.3.1 meets the 25 ps. Its registers and SRAM
-clock pins spread over 20.0 ps at SS and 20.9 ps at FF around a mean of
-411.1 and 247.5 ps, and the slices' registers arrive 12.3 to 16.4 ps after
-that mean at SS (8.0 to 10.0 ps at FF; runs/release-1.3.1.rst). Release 1.3
-read 35.9 and 30.5 ps, because its tree had been balanced on estimates by
+The routed top of release 1.4 meets the 25 ps. Its registers and SRAM
+clock pins spread over 20.4 ps at SS and 23.1 ps at FF around a mean of
+430.2 and 255.3 ps, and the slices' registers arrive 12.1 to 20.7 ps after
+that mean at SS (7.9 to 16.9 ps at FF; runs/release-1.4.rst). Release 1.3.1
+read 20.0 and 20.9 ps, and release 1.3 35.9 and 30.5 ps, because its tree had been balanced on estimates by
 the wire values alone, which priced the trunks on M6 and M7 at M5's
 resistance, and routing then moved its branches by 2.6 to 31.0 ps
 (runs/clock-top-1.rst). In release 1.2 the spread was 24.5 and 18.4 ps.
@@ -718,15 +718,15 @@ builder is asked for 15 ps of skew within the slice's limit of 25 ps. Asked
 for 25 ps, it left 20.8 ps with the macro gates in place, the slice's views
 then gave clock-to-output up to 24 to 32 ps shorter at FF, and the top
 needed 2,384 hold buffers (runs/gate-place-1.rst). The figures of the routed
-slice of release 1.3 are given below, the register files' at the tree step
-on the placement estimate (runs/release-1.3.rst).
+slice of release 1.4 are given below, the register files' at the tree step
+on the placement estimate (runs/release-1.4.rst).
 
 =============================  ================  ================
 Figure                         SS                FF
 =============================  ================  ================
-Mean register latency          245.8 ps          140.6 ps
-Spread of register arrivals    12.9 ps           13.9 ps
-Register files from the mean   -1.0 to +1.7 ps   -3.9 to +1.3 ps
+Mean register latency          246.3 ps          141.2 ps
+Spread of register arrivals    14.7 ps           12.0 ps
+Register files from the mean   -1.0 to +2.6 ps   -2.6 to +1.3 ps
 =============================  ================  ================
 
 The slice of release 1.2 read 230.2 and 130.5 ps of mean latency, with 20.3
@@ -928,9 +928,9 @@ for each rail cover it, and the measured die brings the density down to about
 placement of the top, with 40 mW a slice and 5 mW an SRAM, is 1.32% on VDD
 and 1.81% on VSS (est., runs/top-place-1.rst), with 3 mW for each
 ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``. The sign-off
-runs on the workload's activity measure 0.46% in the slice and 2.22% at the
-top, and the own check adds them to 2.41% on VDD and 2.64% on VSS (est.,
-runs/signoff-3.rst). The slice's figure needs the M6 strap pair along its
+runs on the workload's activity measure 0.23% in the slice and 1.47% at the
+top, and the own check adds them to 1.70% on VDD and 1.43% on VSS (est.,
+runs/release-1.4.rst; 2.41% and 2.64% in runs/signoff-3.rst). The slice's figure needs the M6 strap pair along its
 north core edge, without which it read 0.60% (runs/rebudget-1.rst).
 
 10.6 Cells, threshold voltage and power
@@ -941,17 +941,17 @@ The remaining budgets are given below.
 =====================  ========================  ==========================================================
 Budget                 Figure                    Basis
 =====================  ========================  ==========================================================
-Cells, slice           22,000 synthesized        22,529 at ``SKID_DEPTH`` 4, 8,518 of them registers
-                                                 (runs/release-1.3.1.rst)
-Cells, top             27,500 synthesized        27,321 with 10,247 registers (runs/release-1.3.1.rst)
+Cells, slice           22,000 synthesized        22,149 at ``SKID_DEPTH`` 4, 8,518 of them registers
+                                                 (runs/release-1.4.rst)
+Cells, top             27,500 synthesized        27,305 with 10,258 registers (runs/release-1.4.rst)
 Size bar               1.5 times the plan        33,000 a slice and 41,250 at the top, synthesized cells
                                                  without buffers and ties, held by ``check-cells`` and by
                                                  sign-off's size check
-Cells, slice, routed   27,910                    25,913 placed (runs/release-1.3.1.rst), not held to the bar
-Cells, top, routed     36,646                    after the timing ECO; 34,800 placed
-                                                 (runs/release-1.3.1.rst), not held to the bar
-Cells, routed          148,286                   4 x 27,910 in the slices and 36,646 at the top, taps
-                                                 and fill left out (runs/release-1.3.1.rst)
+Cells, slice, routed   27,407                    25,615 placed (runs/release-1.4.rst), not held to the bar
+Cells, top, routed     36,954                    after the timing ECO; 35,285 placed
+                                                 (runs/release-1.4.rst), not held to the bar
+Cells, routed          146,582                   4 x 27,407 in the slices and 36,954 at the top, taps
+                                                 and fill left out (runs/release-1.4.rst)
 SLVT share             25% at most               at each level, none in the routed slice
 Power, slice           40 mW est.                18 mW of macros and 22 mW of logic
 Power, top             50 mW est.                20 mW of macros and 30 mW of logic
@@ -962,27 +962,28 @@ out the write merge's stages. The corrected plan is 22,000 a slice and 27,500
 for the top, synthesized with ``SKID_DEPTH`` 4. No legal ``SKID_DEPTH`` reaches
 the first slice figure (20,463 cells at 2, 21,044 at 3 and 21,893 at 4,
 runs/synth-1.rst), and the top holds seven 634-bit merge stages and
-four-entry completion holds per slice (5,976 of its registers). Nothing was
+four-entry completion holds per slice (6,788 of its 10,258 registers,
+runs/release-1.4.rst). Nothing was
 padded or cut for size. The locked ``cells`` figures give the corrected
 plan, which the sign-off's own size check reads. The macro clock gates of
 release 1.3 add 12 cells to each slice and 4 to the top.
 
-Layout adds 9,367 cells to the top and 5,523 to each slice, and removes 42
-and 142, by the kinds given in runs/release-1.3.1.rst (hold buffers, setup
+Layout adds 9,732 cells to the top and 5,408 to each slice, and removes 83
+and 150, by the kinds given in runs/release-1.4.rst (hold buffers, setup
 repeaters, design repair and port buffers, the clock tree and ties); the
-top of release 1.3 added 10,138, that of release 1.2 11,384 and that of
-release 1.1 16,073. The routed counts leave out the taps (2,071 in a slice
-and 5,194 at the top) and the fill, so the routed design holds 161,764 cells
-with its taps.
+top of release 1.3.1 added 9,367, that of release 1.3 10,138, that of
+release 1.2 11,384 and that of release 1.1 16,073. The routed counts leave
+out the taps (2,071 in a slice and 5,194 at the top) and the fill, so the
+routed design holds 160,060 cells with its taps.
 
 The power estimates above were the planning figures. Sign-off measures power
-on the sustained workload's activity on the routed design: 22.9 mW for the
-slice and 134.7 mW for the top (runs/release-1.3.1.rst; 54.3 and 270.0 mW in
+on the sustained workload's activity on the routed design: 22.7 mW for the
+slice and 132.9 mW for the top (runs/release-1.4.rst; 54.3 and 270.0 mW in
 release 1.2). Each macro's clock now runs only in the cycles in which its
 port works, so a register file counts about 3.3 mW, the specification's
 3 mW that sign-off adds and 0.3 mW of its own Liberty power, where it
 counted about 8.5 mW with its clock free-running (runs/power-1.rst). The
-slice's register files take 19.8 mW of its 22.9 mW.
+slice's register files take 19.6 mW of its 22.7 mW.
 
 11 Hand-off
 ===========

@@ -43,6 +43,8 @@ gate-place-1     macro clock gates, both levels rebuilt   +20.7     0         +1
 release-1.3      release, one commit, make signoff        +47.3     0         +9.9    0         2 rules  slice PASS, tops OPEN; top skew 35.9 ps
 clock-top-1      top's clock tree by stage, three fixes   +24.7     0         +8.8    0         n/a      skew 20.0 / 20.9 ps, 783 hold buffers
 release-1.3.1    release, one commit, make signoff        +24.7     0         +8.8    0         2 rules  slice PASS, tops OPEN; skew 20.0 / 20.9 ps
+completion-1     RTL mend, four top trials, routed         +3.6      0         +10.0   0         0        6,087 um2 spine cells, holds of four
+release-1.4      release, one commit, make signoff        +40.5     0         +9.1    0         2 rules  slice PASS, tops OPEN; many queues 1000
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -105,3 +107,11 @@ The records are:
   cell kinds and causes, clock reading, port figures, port references and
   MANIFEST are in ``release-1.3.1/``, with the two scripts that wrote the
   excerpts and the port references (``excerpts.sh``, ``port_reference.tcl``).
+* ``completion-1.rst``: the two faults of release 1.3.1's RTL that new bench
+  cases showed (configuration slots overtaking held packets, completion
+  bursts freezing a slice), their causes, the top's four layout trials and
+  the bounds of the mend.
+* ``release-1.4.rst``: release 1.4, the mended RTL laid out again, built
+  once by ``make signoff`` at 2081a42 and judged under the release bars; its
+  sign-off lines, own check results, cell kinds and causes, port
+  references and MANIFEST are in ``release-1.4/``.

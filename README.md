@@ -9,63 +9,61 @@ per queue. It is built in ASAP7 at 1.0 GHz as one top level, `rqp_top`, with
 four page SRAMs and four copies of one hardened slice, `rqp_slice`, that each
 own 256 of the 1,024 queues in six register files.
 
-![Routed top](runs/release-1.3.1-small.png)
+![Routed top](runs/release-1.4-small.png)
 
-The routed `rqp_top` (320.22 x 268.11 um) of release 1.3.1 is shown above:
+The routed `rqp_top` (320.22 x 268.11 um) of release 1.4 is shown above:
 the four slices (north R0, south MX) around the spine, whose page SRAMs
 stand upright side by side in its middle.
 
-## Release 1.3.1
+## Release 1.4
 
-Release 1.3.1 is built from commit 6984207, and tag `release-1.3.1` names the
-commit that adds its record (runs/release-1.3.1.rst), which changes no file
-that a build step reads but the pending list, from which it removes the
-`skew-top` row of an own check. A clean clone of 6984207, with an empty build folder
-and an empty HOME, ran `make -j2 signoff` once at that one commit (54 min), and
-`signoff run --release` judged the slice, the ECO'd top and the routed top
-on the same build.
+Release 1.4 is built from commit 2081a42, and tag `release-1.4` names the
+commit that adds its record (runs/release-1.4.rst), which changes no file
+that a build step reads. A clean clone of 2081a42, with an empty build
+folder and an empty HOME, ran `make -j2 signoff` once at that one commit,
+and `signoff run --release` judged the slice, the ECO'd top and the routed
+top on the same build.
 It is **not signed off**, on the sign-off command's drc alone. The slice
 gives **SIGNOFF PASS**, also under the release bars. The routed top and the
 ECO'd top that the hand-off carries both give **SIGNOFF OPEN**: drc is open
 only on the two M4 rules that stand in `signoff/pending` with a tool reason,
 and every other check passes. Under the release bars, which allow nothing
 open, both tops give SIGNOFF FAIL on those two rows alone
-(runs/release-1.3.1.rst, section 11). Every own check
-passes, `check-clock` among them.
+(runs/release-1.4.rst). Every own check passes.
 
-What changed since release 1.3: the top's clock tree is balanced on the
-delays that the routed tree will have. Release 1.3's tree step and global
-route estimated clock wire by the wire values alone, which priced the trunks
-on M6 and M7 at M5's resistance and the leaf nets on M2 to M4 below theirs.
-Routing then moved its branches by 2.6 to 31.0 ps, and the top's registers
-and page SRAM clock pins spread over 35.9 ps at SS and 30.5 ps at FF against
-the flow's 25 ps bound. Both steps now estimate by the kit's extraction
-rules, which foretold the routed mean within 1 ps, and each page SRAM's
-clock gate and the buffer behind it are sized by the worse of SS and FF,
-since the gates balanced at SS alone came about 10 ps early at FF
-(runs/clock-top-1.rst). The RTL, the testbench, the slice's layout, the
-budgets, margins and uncertainties are unchanged; the slice's databases are
-byte for byte those of release 1.3. The locked limits now give `cells` as
-the corrected plan (22,000 and 27,500), on which sign-off's size check
-passes.
+What changed since release 1.3.1 is the RTL, in two faults that new bench
+cases showed (runs/completion-1.rst):
 
-| Clock figure (sign-off parasitics of the ECO'd top) | Bound | Release 1.3 | Release 1.3.1 |
+- A configuration slot could overtake packets that the ingress had accepted
+  before its APB access, so a CURSOR read could return a later cursor, a
+  CONTEXT write could change a packet taken before it, and a FLUSH could
+  leave a record behind. The slot now waits for the beats that the ingress
+  held when the access reached the core.
+- Completions made in consecutive cycles froze a slice with `cpl_ready`
+  high. The slice's completion queue now freezes only when it will be full,
+  and the top tags a completion with only the writes that may be its own,
+  so its four-entry holds take one completion per cycle.
+
+Both levels were laid out again by the same flow. No port, pin position,
+outline, layer, constraint, budget, margin or uncertainty changed. The
+top's timing ECO (`eco/top_timing.tcl`) still runs on the routed top in
+the build; no ECO script or patch was left unused.
+
+| Figure | Goal | Release 1.3.1 | Release 1.4 |
 |---|---|---|---|
-| Top registers and page SRAM clock pins, SS (`check-clock`) | 25 ps | 35.9 ps | 20.0 ps |
-| Same, FF | 25 ps | 30.5 ps | 20.9 ps |
-| Slices' registers from the top's mean, SS | within 25 ps | +13.9 to +24.0 ps | +12.3 to +16.4 ps |
-| Slices' registers from the top's mean, FF | within 25 ps | +4.1 to +15.5 ps | +8.0 to +10.0 ps |
-| Sign-off's `clock_skew_ns` | none set | 33.4 ps | 19.7 ps |
-| Top hold buffers | 2,361 | 884 | 783 |
+| Many queues of one slice, worst phase (`bench_ingress_permille_many_queues`) | 1000 permille | 986 (random phase only) | 1000 |
+| Same, 4 and 16 queues in turn | 1000 permille | 948 and 920 (bench of 8fad20a on the old RTL) | 1000 and 1000 |
+| First write latency by the contention cases of section 4.2 | <= 12 cycles | 14 (same bench) | 10 (11 over all runs) |
+| Slot behind held packets: CURSOR, CONTEXT, FLUSH | outcome of Interface, section 9 | fail, fail, fail | pass |
 
-Release 1.3 is rebuilt from its own commit: clone the repository, `git
-checkout 34b8b91`, and run `make -j2 signoff` in the clone with an empty
-build folder (runs/release-1.3.rst). Releases 1.2 (aa45c03) and 1.1
-(9f9d72b) are rebuilt the same way from theirs.
+Release 1.3.1 is rebuilt from its own commit: clone the repository, `git
+checkout 6984207`, and run `make -j2 signoff` in the clone with an empty
+build folder (runs/release-1.3.1.rst). Releases 1.3 (34b8b91), 1.2
+(aa45c03) and 1.1 (9f9d72b) are rebuilt the same way from theirs.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that made it (records in `runs/`); the
-figures of release-1.3.1 come from the build of commit 6984207, and the top's
+figures of release-1.4 come from the build of commit 2081a42, and the top's
 are those of the ECO'd top. Figures on paths through the register files and
 page SRAMs rest on their typical-only views and are estimates, as are all
 power and IR figures. Routed cell counts are the standard cells of the
@@ -73,45 +71,42 @@ routed DEF without taps and fill.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +54.7 ps, top +24.7 ps (sign-off; release 1.3: +47.3 ps) | release-1.3.1 |
-| Hold at FF | >= 0 | slice +10.0 ps, top +8.8 ps (sign-off) | release-1.3.1 |
-| One slice netlist closing flat timing in all four places | met | met at SS and FF in both modes on sign-off parasitics (own check `check-flat-timing`) | release-1.3.1 |
-| Slice port budgets rebudgeted from flat timing | met by the slice | slice meets the rebudgeted set in both modes at SS and FF (sign-off) | release-1.3.1 |
-| Spine within the slice port budgets at all four instances | met | met before and after the top's ECO: 416 figures within their budgets (own checks `check-port-budget-routed` and `check-port-budget`) | release-1.3.1 |
-| Clock skew over the registers | none set (flow bound 25 ps) | slice 12.9 ps, top 20.0 ps at SS and 20.9 ps at FF (own check `check-clock`; release 1.3: 35.9 and 30.5 ps) | release-1.3.1 |
-| First write latency, no contention | <= 12 cycles | 11 (isolated packets 10) | release-1.3.1 (bench) |
-| Ingress rate, 64-byte packets, headroom 0 | 1000 permille | 1000 | release-1.3.1 (bench, `+test=workload`) |
-| Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | release-1.3.1 (bench, `+test=workload`) |
-| SLVT share | <= 25% of cells | 0% at both levels (own check `check-slvt`) | release-1.3.1 |
-| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.23%, top 1.55%, sum 1.77% on VDD and 1.49% on VSS (release 1.3: 1.80% and 1.53%) | release-1.3.1 |
-| Power | slice 40 mW, spine 47 mW, top 210 mW | 22.9, 43.1 (clock tree 5.65) and 134.7 mW; busy slice 52.9 mW (release-1.3, same slice) | release-1.3.1 |
-| Cells per slice | 22,000 planned, 1.5 times at most | 22,529 synthesized (SKID_DEPTH 4), 27,910 routed (27,610 in release 1.2), 29,981 with its 2,071 taps | release-1.3.1 |
-| Cells at the top | 27,500 planned, 1.5 times at most | 27,321 synthesized, 36,646 routed (37,406 in release 1.3), 41,840 with its 5,194 taps; 783 hold buffers (884) | release-1.3.1 |
-| Cells as placed, four slices and the top | about 119,000 cells and 28 SRAM macros (the specification's estimate) | 148,286 cells without taps and fill (149,046 in release 1.3), 161,764 with the 13,478 taps; 28 macros | release-1.3.1 |
-| Die area | 12,178 um2 slice, 85,855 um2 top | 12,177 um2 and 85,854 um2 (goals met) | release-1.3.1 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the survivors are not observable at the ports) | release-1.3.1 |
-| Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | release-1.3.1 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +63.5 ps, top +40.5 ps (sign-off; release 1.3.1: +54.7 and +24.7 ps) | release-1.4 |
+| Hold at FF | >= 0 | slice +9.0 ps, top +9.1 ps (sign-off) | release-1.4 |
+| One slice netlist closing flat timing in all four places | met | met at SS and FF in both modes on sign-off parasitics, across the pins at least +100.8 ps of setup and +35.0 ps of hold (own check `check-flat-timing`) | release-1.4 |
+| Slice port budgets rebudgeted from flat timing | met by the slice | slice meets the rebudgeted set in both modes at SS and FF (sign-off) | release-1.4 |
+| Spine within the slice port budgets at all four instances | met | met before and after the top's ECO: 416 figures within their budgets (own checks `check-port-budget-routed` and `check-port-budget`) | release-1.4 |
+| Clock skew over the registers | none set (flow bound 25 ps) | slice 14.7 ps, top 20.4 ps at SS and 23.1 ps at FF (own check `check-clock`) | release-1.4 |
+| First write latency, no contention | <= 12 cycles | 10 in the workload, 11 over all bench runs (isolated packets 10) | release-1.4 (bench) |
+| Ingress rate, 64-byte packets, headroom 0, one queue | 1000 permille | 1000 | release-1.4 (bench, `+test=workload`) |
+| Ingress rate, 64-byte packets, headroom 0, many queues of one slice | 1000 permille | 1000 in each phase: 64 queues at random, 4 and 16 in turn | release-1.4 (bench, `+test=workload`) |
+| Ingress rate at headroom 2 (host-port bound) | 500 permille | 511 over the window, 500 in steady state | release-1.4 (bench, `+test=workload`) |
+| SLVT share | <= 25% of cells | 0% at both levels (own check `check-slvt`) | release-1.4 |
+| Static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.23%, top 1.47%, sum 1.70% on VDD and 1.43% on VSS | release-1.4 |
+| Power | slice 40 mW, spine 47 mW, top 210 mW | 22.7, 42.2 (clock tree 5.32) and 132.9 mW | release-1.4 |
+| Cells per slice | 22,000 planned, 1.5 times at most | 22,149 synthesized (SKID_DEPTH 4), 27,407 routed, 29,478 with its 2,071 taps | release-1.4 |
+| Cells at the top | 27,500 planned, 1.5 times at most | 27,305 synthesized, 36,954 routed, 42,148 with its 5,194 taps; 793 hold buffers | release-1.4 |
+| Cells as placed, four slices and the top | about 119,000 cells and 28 SRAM macros (the specification's estimate) | 146,582 cells without taps and fill, 160,060 with the 13,478 taps; 28 macros | release-1.4 |
+| Die area | 12,178 um2 slice, 85,855 um2 top | 12,177 um2 and 85,854 um2 (goals met) | release-1.4 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, slice 29 and 20 (the survivors are not observable at the ports) | release-1.4 |
+| Coverage | 90% lines and branches | top 99.8% and 99.8%, slice 100% and 100% | release-1.4 |
 
 ## Closed and open
 
-Closed in release 1.3.1: the top's clock tree meets the flow's 25 ps skew
-bound at its cause. Its tree step and global route now estimate clock wire
-by the kit's extraction rules, and the page SRAMs' clock gates and the
-buffers behind them are sized by the worse corner; the own check
-`check-clock` reads 20.0 ps at SS and 20.9 ps at FF over the top's
-registers and page SRAM clock pins (35.9 and 30.5 ps in release 1.3), and
-the slices' registers lie +12.3 to +16.4 ps from the top's mean at SS (+8.0 to +10.0 at FF)
-(runs/clock-top-1.rst, runs/release-1.3.1.rst). The locked `cells` limits
-are the corrected plan, and sign-off's size check passes on them. Both
-levels meet timing at every corner and mode on sign-off parasitics, flat
-timing meets in all four slice places, the spine keeps to the slice's port
-budgets at all four instances before and after the top's ECO, the top's
-hold buffers fell to 783 and its routed cells to 36,646, power
-meets every target (slice 22.9 mW, spine 43.1 mW, top 134.7 mW), the
-scan flushes pass at both levels, the slice is signed off, and the hand-off
-set (`make handoff`) holds both levels' layouts, routed databases, views,
-constraints, pin order and port figures with a MANIFEST of sums. The
-integration notes are `doc/integration.rst`.
+Closed in release 1.4: configuration slots keep their order behind the
+beats that the ingress held when the access reached the core, for every
+slot kind, and a slice takes one 64-byte packet per cycle over many queues
+with the first write latency within 12 cycles, both judged by the bench
+(`bench_ingress_permille_many_queues`, goal 1000, and
+`bench_max_first_write_latency`, goal 12). Both levels meet timing at every
+corner and mode on sign-off parasitics, flat timing meets in all four slice
+places, the spine keeps to the slice's port budgets at all four instances
+before and after the top's ECO, `check-clock` passes at both levels and
+corners, power meets every target, the scan flushes pass at both levels,
+the slice is signed off, and the hand-off set (`make handoff`) holds both
+levels' layouts, routed databases, views, constraints, pin order and port
+figures with a MANIFEST of sums. The integration notes are
+`doc/integration.rst`.
 
 Open, in `signoff/pending`:
 
@@ -122,32 +117,41 @@ Open, in `signoff/pending`:
   supply bars stand alone. The same shapes pass at the slice level. The own
   check `check-nested-drc` stands in, and places every marker within a
   register file. The rows were tried again in this release's runs: the deck
-  found 58 and 2,608 markers (42 and 2,582 in release 1.3), all on a
-  register file.
+  found 58 and 2,608 markers, all on a register file.
 - `cells-kinds`: the top keeps every kind of added cell at or under release
-  1.1's count but the design repair buffers (3,549 against 945) and the
-  input port buffers (682 against 656). Every design repair buffer is a slew
-  repair buffer. The 317 added in release 1.3 and the 192 more in release
-  1.3.1 lie on the nets that cross a slice edge, where setup repair now
-  buffers less (`flow/cell_causes.tcl`): design repair and setup repeaters
-  together fell to 6,242 (7,034 in release 1.3). No flow fault was found.
+  1.1's count but the design repair buffers (2,848 against 945) and the
+  input port buffers (682 against 656). Every design repair buffer is a
+  slew repair buffer, and 1,667 of them lie on the nets that cross a slice
+  edge (`flow/cell_causes.tcl`). No flow fault was found.
 
 Open in the design, outside `signoff/pending` since no limit binds it: the
 enables of seven clock gates of `u_merge` (`merge_ready`, `out_free`,
 `!out_skid_valid`, `west_skid_load`, `east_skid_load`, `cpl_free`,
 `!cpl_skid_valid`) say that a stage can take a beat, not that one arrives.
 They close only while the host port stalls, which the workload never does,
-so 3,634 of the unit's registers are clocked on every edge although the
-unit's registers take a new value on 12.12% of edges; those clock pins draw
-about 4.4 mW of the spine's 43.1 mW (estimate, runs/release-1.3.1.rst). An enable that also asked for
-an arriving beat would close them in idle cycles. The RTL is frozen, and
-the change is left to a later release (runs/release-1.3.1.rst, section 8).
+so 3,642 of the unit's registers are clocked on every edge although its
+registers take a new value on 11.5% of edges, and those clock pins draw
+about 4.4 mW of the spine's 42.2 mW (estimate, runs/release-1.4/power_top.txt;
+the cause is read in runs/release-1.3.1.rst, section 8). An enable that
+also asked for an arriving beat would close them in idle cycles. Release 1.4 changes
+the RTL only where its two faults asked, so this is left to a later
+release.
 
-The RTL is frozen at commit 2dec4ee, unchanged since release 1.3; its
-freeze before that was at 5a2df4f. The design review's findings are in
-`doc/design_review.rst`. One mutant of the slice's run survives that only
-holds a macro's clock gate open through its test enable; it changes power
-alone and cannot be seen at the ports.
+Known limits of the testbench: the latency probe infers the refill,
+configuration slot and tail-line windows from the ports, and counts any
+slice's tail-line hold; the `random` and `stalls` runs drive `cpl_ready`
+low at random, so they judge the latency of only a few isolated packets; a
+packet delayed at the ingress behind another slice's beat (while that
+slice is still frozen after its ready returned high) meets none of the
+contention cases of section 4.2, and no run showed one; and `+test=review`
+with seed 3, which no sign-off run uses, hangs because two of its cases
+can draw the same queues.
+
+The RTL is frozen at commit d72c14c; its freezes before that were at
+2dec4ee (releases 1.3 and 1.3.1) and 5a2df4f. The design review's findings
+are in `doc/design_review.rst`. One mutant of the slice's run survives that
+only holds a macro's clock gate open through its test enable; it changes
+power alone and cannot be seen at the ports.
 
 ## Building
 
@@ -162,7 +166,7 @@ at both levels. `make signoff` builds both levels to GDS, applies the top's
 timing ECO, runs the sign-off command on the slice, the top and the ECO'd
 top, builds the hand-off set and runs the own checks, outside CI. Under
 `make -j2` the two tops' sign-offs run side by side once the slice's has
-passed; that took 54 min in release-1.3.1, most of it the two tops' sign-off.
+passed; that took 45 min in release-1.4, most of it the two tops' sign-off.
 The stages of each level have their own targets, listed with the hand-off
 set in `doc/integration.rst`. A stage is redone when the content of a
 committed file that it reads changes, not its date.
