@@ -306,7 +306,6 @@ module rqp_tb;
   int           worst_latency = -1;
   int           nominal_latency = 1000;
   longint       write_cycles [$];
-  int           write_packets [$];
   int           write_slices [$];
   int           latency_packets = 0;
   int           left_out [6];
@@ -751,11 +750,9 @@ module rqp_tb;
     end
     model.write_seen(expected, cycle);
     write_cycles.push_back(cycle);
-    write_packets.push_back(id);
     write_slices.push_back(model.packets[id].slice);
     if (write_cycles.size() > 256) begin
       void'(write_cycles.pop_front());
-      void'(write_packets.pop_front());
       void'(write_slices.pop_front());
     end
     if (id > max_seen_packet)
