@@ -407,7 +407,8 @@ Completions of different slices     Round robin among the slices whose oldest co
 APB to core state, reset or sweep   ``apb_slverr``. ID and STATUS answer normally.
 APB waiting when ``rst_n`` falls    ``apb_slverr``, except that an access whose answer left the core before
                                     the reset may still end normally, within four ``pclk`` cycles of the fall.
-                                    The sweep undoes any effect.
+                                    The sweep clears its effect on core state, and host writes and
+                                    completions that left before the reset stand.
 APB while ``presetn`` is low        Not taken, ``apb_ready`` stays 0.
 APB reset, command pending          The command's effect stands and its response is discarded when it
                                     returns. The next access to core state waits until then.

@@ -317,10 +317,10 @@ is 10 cycles for an isolated packet, against a bound of 12. The two spare
 cycles are kept for spine stages if the page path or the write merge misses
 the clock in flat timing. Flat timing of the routed design meets the clock
 without them (section 10.4), so they stay unused. Without contention means that
-``hw_ready`` and ``cpl_ready`` have stayed high since the packet's slice last
-held no write or completion, no refill stall, configuration slot or tail
-line falls in the packet's window, and no other slice's write is granted
-ahead of it.
+from the last cycle in which the packet's slice held no write or completion
+until the packet's first write, ``hw_ready`` and ``cpl_ready`` stay high, no
+refill stall, configuration slot or tail line falls, and no other slice's
+write is granted.
 Every bench run prints ``FIGURE first_write_latency N``, the largest latency
 over its packets without contention.
 

@@ -143,7 +143,13 @@ slice's tail-line hold; the `random` and `stalls` runs drive `cpl_ready`
 low at random, so they judge the latency of only a few isolated packets; a
 packet delayed at the ingress behind another slice's beat (while that
 slice is still frozen after its ready returned high) meets none of the
-contention cases of section 4.2, and no run showed one; and `+test=review`
+contention cases of section 4.2, and no run showed one; the probe looks
+for refill stalls, configuration slots and tail lines from the packet's
+start beat, and for other slices' writes only from the tenth cycle after
+it, where section 4.2 counts them from the last cycle in which the slice
+held nothing, so it also judges a packet delayed by contention met earlier
+in its slice's busy period, and would fail the bench on one over 12 cycles,
+which no run showed; and `+test=review`
 with seed 3, which no sign-off run uses, hangs because two of its cases
 can draw the same queues.
 
