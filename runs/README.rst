@@ -45,6 +45,7 @@ clock-top-1      top's clock tree by stage, three fixes   +24.7     0         +8
 release-1.3.1    release, one commit, make signoff        +24.7     0         +8.8    0         2 rules  slice PASS, tops OPEN; skew 20.0 / 20.9 ps
 completion-1     RTL mend, four top trials, routed         +3.6      0         +10.0   0         0        6,087 um2 spine cells, holds of four
 release-1.4      release, one commit, make signoff        +40.5     0         +9.1    0         2 rules  slice PASS, tops OPEN; many queues 1000
+tool-rows-1      top drc tried again on release 1.4       n/a       n/a       n/a     n/a       2 rules  58 and 2,608 markers, as before
 ===============  =======================================  ========  ========  ======  ========  =======  =====================================
 
 The records are:
@@ -115,3 +116,5 @@ The records are:
   once by ``make signoff`` at 2081a42 and judged under the release bars; its
   sign-off lines, own check results, cell kinds and causes, port
   references and MANIFEST are in ``release-1.4/``.
+* ``tool-rows-1.rst``: the top's two drc rows tried again on release 1.4's
+  layout with the same sign-off command; same markers, rows kept.

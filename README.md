@@ -116,8 +116,9 @@ Open, in `signoff/pending`:
   inside the slices' layout, so the slices' via landings onto those macros'
   supply bars stand alone. The same shapes pass at the slice level. The own
   check `check-nested-drc` stands in, and places every marker within a
-  register file. The rows were tried again in this release's runs: the deck
-  found 58 and 2,608 markers, all on a register file.
+  register file. The rows were tried again in this release's runs, and
+  once more on its layout alone (runs/tool-rows-1.rst): the deck found 58
+  and 2,608 markers each time, all on a register file.
 - `cells-kinds`: the top keeps every kind of added cell at or under release
   1.1's count but the design repair buffers (2,848 against 945) and the
   input port buffers (682 against 656). Every design repair buffer is a
